@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was worked through the plan later. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Bench runs are named by their plusargs, and the RTL
+assertions are listed in the verification document. The last column says
+whether the cover has been run on the current design, and with what result.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - R1
+     - With operands skewed along both rows and columns, PE (r, c) finished
+       r + c cycles after PE (0, 0). A result word waited 7 cycles for its
+       last lane, and the next layer's row skew added 7 more, so every layer
+       boundary took 17 cycles against the limit of 10.
+     - serious
+     - Row operands enter column 0 together and move right, and each column
+       operand is delayed by its column index and broadcast to its 8 PEs. A
+       column's 8 lanes finish together and drain as one word.
+     - RTL assertion of at most 10 cycles at every layer boundary, over
+       ``test=workload``; placed timing of the broadcast stage
+     - open
+   * - R2
+     - A registered ``eig_ready`` told the output stage of a transfer one
+       cycle late, so a beat was sent twice or lost when the precoder
+       stalled.
+     - serious
+     - ``eig_ready`` drives the output register's load enable directly, with
+       a two-entry skid buffer behind it.
+     - ``test=backpressure`` (random, and alternating every cycle in both
+       phases); the ``eig_`` port budget at sign-off
+     - open
+   * - R3
+     - A model arriving during a report rewrote the weights and descriptors
+       in use, a report during a load ran on a half-written model, a bad
+       model frame was accepted, and a report after reset ran on reset
+       descriptors.
+     - serious
+     - A model-valid flag set only by a complete in-limit frame and cleared
+       by reset and by a model header. No report header during a load, no
+       model beat while a report computes, and the model first at an idle
+       point.
+     - ``test=order``, ``test=nomodel``, ``test=reset_core``
+     - open
+   * - R4
+     - With ``rpt_valid`` high as ``rst_n`` fell, ``rpt_ready`` was still
+       high at the edge where the capture flops reset, so a beat was lost.
+       Gated configuration flops never saw their synchronous reset.
+     - serious
+     - Both resets are asserted and released through ``csid_sync``. Ready
+       falls one cycle before the logic enters reset and rises one cycle
+       after it leaves. Every clock gate is forced open during reset, and
+       the minimum reset lengths are derived in the interface.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``; the
+       four-state reset simulation
+     - open
+   * - R5
+     - A frame claimed at hop count 0 was forwarded still at 0, so later
+       instances executed it too. After a ring reset in mid-frame, a data
+       byte was taken as a hop count.
+     - serious
+     - Every instance decrements the hop count. Frames are eight bytes with
+       an idle cycle between them, and bytes are ignored after a reset or a
+       bad frame until an idle cycle. A claimed frame gets status 0x03 while
+       the core is in reset.
+     - ``test=ring``, ``test=reset_ring``
+     - open
+   * - R6
+     - A bad report could be answered ahead of an earlier report's frame,
+       and a run of bad reports under backpressure needed an unbounded
+       queue.
+     - minor
+     - Answers leave in report order. At most one error answer waits, and
+       no report header is accepted meanwhile.
+     - ``test=mixed`` under ``eig_ready`` backpressure
+     - open
+   * - R7
+     - The next layer's first reads met the previous layer's last writes in
+       the same banks (scores after the V projection, softmax into P x V).
+     - serious
+     - Layers run one after another: the next layer's first read is issued
+       no earlier than the cycle after the previous layer's last write, so a
+       bank never sees a read and a write in one cycle. This replaces the
+       plan's bubble insertion, and costs at most the turnaround per layer.
+     - RTL assertion of one access per bank per cycle, over every bench run
+     - open
+   * - R8
+     - The reference network needs 260 scale entries against 256 planned,
+       and the transposed V projection needs 8 scales in one drained word.
+     - serious
+     - 288 scale entries, and a per-lane scale set loaded during each tile
+       for layers whose scale follows the row.
+     - ``test=workload`` against the reference model, bit for bit
+     - open
+   * - R9
+     - At 6 columns a tile of keys straddled two words, needing three reads
+       of one pair in a cycle.
+     - serious
+     - Weight column operands come from a 16-byte window over two
+       consecutive words in different weight banks. Activation column tiles
+       are aligned to words and padded with zero flags.
+     - ``test=workload`` at the chosen COLUMNS; unit runs of the engine at
+       COLUMNS 3 to 6
+     - open
+   * - R10
+     - The southwest quarter started near 80% utilization while the bands
+       beside the macro arms held little.
+     - serious
+     - Configuration, model loader and ring go south of the weight arm, and
+       report input, softmax and formatter north of the activation arm.
+     - the floorplan check's density by region on the placed design, and
+       the placed layout picture
+     - open
+   * - R11
+     - The unit estimates were low, near 61,000 cells at 4 columns.
+     - minor
+     - COLUMNS is set from the first synthesis's cell count.
+     - the first synthesis's count by unit, in the run records
+     - open
+   * - R12
+     - The SRAM clock taken 70 ps early leaves about 6 ps of macro input hold
+       at FF.
+     - minor
+     - Macro input hold is tracked as its own budget from clock tree
+       synthesis on.
+     - hold at FF on macro pins in every report from the clock tree on
+     - not run
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - S1
+     - With reports back to back and a model waiting, "accepted" could mean
+       transferred at the port or taken from the skid buffer. One reading
+       starves the model, the other answers a transferred report with a
+       wrong-group error.
+     - serious
+     - A report is accepted when its header transfers. At an idle point with
+       ``wld_valid`` high no header is accepted, so the model waits for one
+       report at most, and every accepted report is decoded with the model
+       valid at its acceptance.
+     - ``test=order``
+     - open
+   * - S2
+     - A network with one conv layer leaves its int16 result in pair 0,
+       where the next report's latent goes. With ``eig_ready`` low early in
+       the frame, the dequantizer overwrote unsent results.
+     - serious
+     - The dequantizer, and every layer, waits while the output formatter
+       still has to read the pair that it writes.
+     - a bench run with a network whose result lies in pair 0, under
+       ``eig_ready`` backpressure
+     - open
+   * - S3
+     - A core reset in mid-frame left the precoder inside an old frame and
+       the uplink decoder in the middle of a report, so a codeword beat was
+       read as a header.
+     - serious
+     - A core reset abandons the open frame on all three streams, and each
+       partner restarts with a header. The interface states this as part of
+       the reset's effect.
+     - ``test=reset_core``, with resets inside report, model and
+       eigenvector frames
+     - open
+   * - S4
+     - The effect of clearing decode enable, and its reset value, were not
+       specified. One reading stalls an accepted report, so that a model
+       load waits forever.
+     - serious
+     - Decode enable resets to 1. Clearing it holds new report headers at
+       the port and lets accepted reports finish. Model frames still load.
+     - ``test=ring``
+     - open

@@ -1,0 +1,230 @@
+Purus-CSID plan
+===============
+
+Purus-CSID decodes the CSI reports of one carrier in an FDD massive-MIMO
+baseband. A report's 64 codeword indices are dequantized into a latent matrix,
+the loaded group's convolution-and-attention network runs on an 8-row int8
+systolic array, and one rank-1 eigenvector per subband (13 subbands of 32
+ports, complex int16) goes to the precoder. The block is closed flat on ASAP7
+at 889 ps (SS, 0.63 V, 100 C) with eight fakeram_256x64 SRAMs, and is then
+leakage-recovered by an ECO to at least 30% RVT cells. The ports, frames,
+registers and resets are specified in the interface document.
+
+Layers
+------
+
+The network is a list of layers, each described by one descriptor. Every layer
+but softmax is a product on the array,
+
+    O[m][n] = sum over k = 0 .. K-1 of A[m][k] x B[k][n]
+
+for 0 <= m < M and 0 <= n < N. The row operand A and the column operand B each
+come from an activation tensor or from the weight banks:
+
+========================= ===========================================================
+Operand                   Element
+========================= ===========================================================
+A from activations        row tensor word (line k, block m/8), lane m%8
+A from weights            weight byte 8 x wbase + k x M + m
+A of a conv1d layer       row tensor word (line ci, block (m+t-1)/8), lane (m+t-1)%8,
+                          with k = t x Cin + ci, and zero where m+t-1 is outside 0 to M-1
+B from weights            weight byte 8 x wbase + k x N + n
+B from activations        column tensor word (line k, block n/8), lane n%8
+========================= ===========================================================
+
+The result goes to the destination tensor word (line n, block m/8), lane
+m%8. The scale of O[m][n] is entry sbase + n, or sbase + m when the
+descriptor selects scales by row. A conv1d layer has M = 16.
+
+Activation tensors
+~~~~~~~~~~~~~~~~~~
+
+An activation word is 64 bits, eight lanes of one byte. A tensor of a layer
+lies in one activation pair and has NB blocks: M/8 for the row and destination
+tensors, ceil(N/8) for the column tensor. Its mode places word (line, block):
+
+=============== ============================ ===============================
+Mode            Bank of the pair             Address
+=============== ============================ ===============================
+0, interleaved  (block mod 2) xor phase      base + line (NB at most 2)
+1, single bank  phase                        base + line x NB + block
+=============== ============================ ===============================
+
+Pair 0 holds banks A0 and A1, pair 1 banks A2 and A3. An interleaved tensor
+puts the two blocks of a line in different banks, so a conv1d window that
+needs two neighbouring blocks reads both in one cycle. Two tensors read in the
+same cycle (scores and P x V) are single-bank tensors of opposite phase.
+
+An int16 result needs a single-bank destination. Its low bytes go to the bank
+of the tensor's phase and its high bytes to the other bank of the pair, at the
+same address, so both halves of a word are written and read in one cycle.
+
+The dequantizer writes the latent as an interleaved tensor of 16 positions by
+4 channels at base 0, phase 0, in pair 0: channel ch of positions 8b to 8b+7
+is word (line ch, block b) in bank A(b) at address ch.
+
+Arithmetic
+~~~~~~~~~~
+
+All arithmetic is exact integer arithmetic, bit for bit as the reference
+model.
+
+* Product: a 9 x 8 signed multiply. A row operand marked unsigned is taken
+  as 0 to 255.
+* Accumulate: the accumulator starts each tile at zero and adds the products
+  in order of k, saturating to 24 bits (-2^23 to 2^23-1) after every add.
+* Requantize: y = acc x mult, with mult unsigned 16-bit, gives a signed
+  40-bit product. A shift sh of 0 keeps it. Otherwise y is shifted right by sh
+  with rounding to nearest and ties to even: q = floor(y / 2^sh), the
+  remainder r = y - q x 2^sh is compared with 2^(sh-1), and q is incremented
+  when r is greater, or equal with q odd. The result saturates to int8, or to
+  int16 for an int16 layer, and ReLU then sets negative values to zero.
+* Softmax: see below.
+
+Softmax
+~~~~~~~
+
+A softmax layer reads a tensor S of int8 scores (line j for key j, block q/8,
+lane q%8 for query q) and writes P of the same shape as uint8. It has M
+queries (a multiple of 8), N keys (1 to 64) and a 16-bit exponent multiplier c
+(descriptor bits [63:48] of the low word). For each query:
+
+#. mx is the largest score of the row, and d_j = mx - s_j (0 to 255).
+#. a_j = d_j x c has 12 fraction bits. Its integer part is ip = a_j >> 12,
+   its fraction f = a_j mod 4096.
+#. With i = f >> 7 and r = f mod 128, the exponent of the fraction is
+   v = T[i] - (((T[i] - T[i+1]) x r) >> 7). T is a 32-entry table,
+   T[i] = floor(32768 x 2^(-i/32) + 0.5), and T[32] = 16384.
+#. e_j = v >> ip, and e_j = 0 when ip >= 16. The row maximum gives
+   e = 32768.
+#. sum = sum of e_j. The reciprocal is R = floor((2^31 - 1) / sum), which fits
+   16 bits because sum >= 32768.
+#. p_j = min(255, (e_j x R + 2^22) >> 23).
+
+The multiplier c scales the scores into base-2 exponents. For scores with
+three fraction bits and a natural-exponent softmax, c = round(4096 x log2(e) / 8).
+
+Reference network
+~~~~~~~~~~~~~~~~~
+
+================= ========== =========== ========= =========
+Layer             M x N x K  Rows        Columns   Result
+================= ========== =========== ========= =========
+conv1d 4 to 32    16x32x12   latent      weights   X1, ReLU
+conv1d 32 to 32   16x32x96   X1          weights   X2, ReLU
+Q projection      16x32x32   X2          weights   Q
+K projection      16x32x32   X2          weights   K
+V projection      32x16x32   weights     X2        Vt
+scores            16x16x32   Q           K         S
+softmax           16x16      S                     P
+P x V             16x32x16   P (uint8)   Vt        Y
+output head       16x52x32   Y           weights   H, int16
+================= ========== =========== ========= =========
+
+The latent sits in pair 0, and the layers alternate pairs so that H ends in
+pair 1 (low bytes in A2, high bytes in A3). Q, K, Vt and P are single-bank
+tensors in pair 1, Q and P in A2, K and Vt in A3, so that each product of two
+activation tensors reads two different banks.
+
+Tiles and sequencing
+--------------------
+
+A product layer runs in tiles of 8 rows by COLUMNS columns, m-tile outermost,
+then n-tile, then k. Row tile mt covers m = 8mt to 8mt+7. Column tiles with
+weights as B are dense, n0 = 0, COLUMNS, 2 COLUMNS, and so on below N. Column
+tiles with activations as B are aligned to words: within each word of eight
+lanes, n0 = 8w, 8w + COLUMNS, and so on while the start lies in the word, so
+that a tile never needs two words of one tensor. Columns of a tile that lie
+beyond N, or beyond the word, carry a zero flag and are not written.
+
+Each cycle of a tile presents one step k to the array: eight row bytes, COLUMNS
+column bytes, and a zero flag for each. A weight operand of COLUMNS bytes is
+taken from a 16-byte window over two consecutive weight words, which lie in
+consecutive weight banks and are read together. A row operand from weights is
+always one whole word.
+
+Layers run one after another. The next layer's first read is issued no earlier
+than the cycle after the previous layer's last write. Within a layer the reads
+go to the source pair and the writes to the other pair, so no bank sees two
+accesses in a cycle. A layer whose destination pair is still being read by the
+output formatter waits until the formatter has read its last word. So does the
+dequantizer before it writes a new latent into pair 0.
+
+Array
+~~~~~
+
+The array is output stationary. PE (r, c) accumulates O[8mt + r][n0 + c].
+Row operands enter column 0 together and move right one PE a cycle. Column c's
+operand is delayed c cycles and broadcast to the eight PEs of the column, so
+all rows of a column finish a tile together, one cycle after the column to
+their left. A tile's first and last flags travel with the row operand.
+
+A PE holds an operand register, a product register and a 24-bit accumulator,
+with a shadow register for the drain. The multiply is registered. The
+accumulate and its saturation are a single-cycle loop, and on a tile's last
+step the accumulated sum is copied into the shadow register while the
+accumulator starts the next tile. A column's eight shadow registers drain as
+one word in the next cycle, so the drain port carries one column a cycle.
+
+A zero flag and a bubble move as a flag alone. The operand's data register
+keeps its old value, and the product and accumulator registers are not
+clocked, as in the guarded evaluation of frequent operands (Frequent-operand
+power techniques, section 2.2). The gate enables come from registered flags.
+
+Requantizer and writer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requantizer has eight lanes and three stages: a 24 x 16 multiply in two
+stages, then shift, rounding and saturation. A tile's scales are read into a
+set of registers during the tile and copied to the drain set when its first
+column drains: one scale per column, or one per lane when the layer selects
+scales by row. The writer turns each requantized word into one bank write, or
+two writes in one cycle for int16 results.
+
+Softmax
+~~~~~~~
+
+Softmax runs eight queries at a time, one lane each, over one block of S: a
+pass over the N keys finds the row maxima, a second pass sums the exponents,
+a restoring divider forms the 16-bit reciprocals in 16 cycles, and a third
+pass recomputes each exponent, normalizes it and writes P.
+
+Layer turnaround
+~~~~~~~~~~~~~~~~
+
+An output reaches its first use as an operand through these stages:
+
+== ====================================================================
+1  shadow register (last accumulate of the tile)
+2  requantizer, multiply low half
+3  requantizer, multiply sum
+4  requantizer, round and saturate
+5  SRAM input registers (write)
+6  SRAM write; the next layer's read address enters the SRAM input registers
+7  SRAM read
+8  SRAM read register
+9  operand router register
+10 array operand register
+== ====================================================================
+
+The testbench checks with an assertion that at every layer boundary the next
+layer's first operand enters the array at most 10 cycles after the previous
+layer's last shadow copy.
+
+Memories
+--------
+
+Every SRAM sits behind ``csid_sram_256x64``, which registers the enable,
+write enable, address and write data next to the macro and registers the read
+data. A read issued in cycle t returns its word from the read register in
+cycle t+3, and a write issued in cycle t is in the array after the edge that
+ends cycle t+1. ``test_mode`` holds the macro's enable low.
+
+=============== ============================== ===========================
+Bank            Contents                       Access
+=============== ============================== ===========================
+W0 to W3        weights, word w in bank w%4    one read a cycle each;
+                at address w/4                 written by the model loader
+A0, A1 (pair 0) activations                    one read or write a cycle
+A2, A3 (pair 1) activations                    one read or write a cycle
+=============== ============================== ===========================
