@@ -172,8 +172,11 @@ high     [56]         destination tensor mode
 high     [57]         destination tensor phase
 ======== ============ =================================================================
 
-The arithmetic and the placement of tensors in the activation banks are given
-in the plan, section Layers. The last layer must produce the 16 by 52 int16
+A softmax layer reads its scores through the row tensor fields and writes
+its probabilities through the destination tensor fields, with M queries and N
+keys. It ignores K, Cin, the weight base and the column tensor fields. The
+arithmetic and the placement of tensors in the activation banks are given in
+the plan, section Layers. The last layer must produce the 16 by 52 int16
 matrix H in a single-bank destination tensor.
 
 Behaviour
