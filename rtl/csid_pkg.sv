@@ -50,4 +50,7 @@ package csid_pkg;
     return 8'(base + line);
   endfunction
 
+  // from a tile's last step at the array input to its column 0 on the drain port
+  localparam int ARRAY_DRAIN_LATENCY = 3;
+
 endpackage

@@ -1,0 +1,4 @@
+.PHONY: all
+all:
+
+include $(sort $(wildcard *.mk))
