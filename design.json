@@ -61,9 +61,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 8,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=order",
+      "+test=mixed +seed=4",
+      "+test=saturate",
+      "+test=nomodel",
+      "+test=ring +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_ring +seed=4",
+      "+test=reset_both +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -228,3 +228,63 @@ W0 to W3        weights, word w in bank w%4    one read a cycle each;
 A0, A1 (pair 0) activations                    one read or write a cycle
 A2, A3 (pair 1) activations                    one read or write a cycle
 =============== ============================== ===========================
+
+Size and cycle budget
+---------------------
+
+COLUMNS is set from the first synthesis, within the range of 3 to 6 that the
+requirements allow, to bring the block nearest 50,000 cells. The cycle bound
+of a report scales with it, 8,000 x 4 / COLUMNS. The reference model's cycle
+estimate, with tiles back to back and every layer boundary at the full
+turnaround, is given in the model's documentation for each COLUMNS, and the
+testbench's workload run measures the figure ``report_cycles`` on the RTL.
+
+Timing budgets
+--------------
+
+The core clock is 889 ps at SS with 27 ps of setup uncertainty and 5% on-chip
+variation on cells and wires, so about 820 ps remain for logic and wire on a
+register-to-register path.
+
+======================================= =========================================================
+Path                                    Budget
+======================================= =========================================================
+SRAM read                               218 ps access, 240 ps with the 10% derate of a
+                                        typical-only view, into the read register with no logic
+                                        between, so about 40% of the cycle
+SRAM inputs                             from registers next to the macro, 50 ps setup
+report and model inputs                 356 ps and 489 ps outside, about 500 ps and 370 ps
+                                        inside to the capture register next to the pins
+eig_ready                               311 ps outside, about 520 ps inside to the load enable
+                                        of 66 output registers
+eigenvector outputs                     311 ps outside, driven straight from registers
+ring                                    1.8 ns each way of the 4 ns ring clock
+ring to core crossings                  bounded at one core period (889 ps), Gray-coded pointers
+                                        and two-stage synchronizers
+======================================= =========================================================
+
+The SRAM clock pins are taken from the tree about 70 ps ahead of the register
+leaves. This gives the macros' 50 ps input hold its margin without buffer
+chains, and the read path gains the same time. The offset shrinks to about
+40 ps at FF, which leaves only a few picoseconds of hold margin at the macro
+inputs, so that hold is reported as its own budget from the clock tree on.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` drives the whole datapath through one tree. Clock gates are
+instantiated by hand for the PE operand, product and accumulator groups and
+the configuration registers during a model load, and synthesis infers gates
+for other enabled registers. ``ring_clk`` drives the ring's framing, delay
+line and its side of the two asynchronous FIFOs.
+
+Each reset is taken through a ``csid_sync`` in its own domain for assertion
+and release, and every register resets synchronously, because the ASAP7 scan
+flops have no asynchronous reset. Every clock gate is forced open while reset
+is asserted, so gated registers see their reset.
+
+Scan is full, with eight chains on ``clk`` and one on ``ring_clk``, stitched
+by placement after the flops are swapped to scan flops. ``test_mode`` bypasses
+the reset synchronizers and holds the SRAM enables low, and ``scan_en`` drives
+the test enables of the clock gates. In the ``shift`` mode both clocks run at
+10 ns.

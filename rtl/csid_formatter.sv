@@ -51,7 +51,11 @@ module csid_formatter (
   logic        current_ok;
   logic        start_job;
 
-  assign job_slot_free = ~waiting;
+  // An answer waits until its header has left the port, and no new report
+  // header is taken meanwhile, so at most one answer ever queues behind a frame.
+  logic answer_unsent;
+
+  assign job_slot_free = ~waiting & ~answer_unsent;
   assign start_job = waiting & ~current;
   assign current_ok = current_status == STATUS_OK;
 
@@ -240,6 +244,14 @@ module csid_formatter (
   logic header_leaves;
 
   assign header_leaves = eig_valid & eig_ready & port_word[65];
+
+  always_ff @(posedge clk)
+    if (rst)
+      answer_unsent <= 1'b0;
+    else if (job_push)
+      answer_unsent <= 1'b1;
+    else if (header_leaves)
+      answer_unsent <= 1'b0;
 
   always_ff @(posedge clk)
     if (rst) begin

@@ -1,0 +1,204 @@
+Verification of csid
+====================
+
+The block is verified at its ports by one self-checking testbench,
+``tb/csid_tb.sv`` (top module ``csid_tb``), written from the interface
+specification and the plan. It instantiates ``csid`` once with its default
+parameters, reaches nothing inside it, and reads its stimulus and expected
+answers from the case files in ``tests/cases``, which the reference model
+generates. Assertions inside the RTL cover the two properties that cannot be
+seen at the ports.
+
+Case files
+----------
+
+Each case directory holds a model frame (``wld.hex``), report frames
+(``rpt.hex``) and the expected eigenvector frames (``eig.hex``). A line holds
+one beat as 17 hexadecimal digits. The first digit carries the flags, bit 0
+for the last beat of a frame and bit 1 for the end-of-file line, and the
+other 16 digits carry the data. The first line is a comment.
+
+========== ====================================================================
+Case       Content
+========== ====================================================================
+reference  the reference network for group 5 and eight reports
+mixed      a group 9 model, then reports of group 9, group 5, a short frame, a
+           long frame and two more of group 9
+saturate   a group 3 model that drives the accumulators and requantizers into
+           saturation, and two reports
+nomodel    two reports, sent with no model loaded
+========== ====================================================================
+
+The testbench builds the bad model frames itself from the reference model
+frame. It cuts the frame short, extends it, or rewrites the header counts
+while keeping the frame length consistent with them.
+
+Clocks and stimulus
+-------------------
+
+``clk`` runs at the period given by ``+period_ns`` (0.889 ns) and
+``ring_clk`` at 4 ns, with a start offset that depends on ``+seed``. Because
+the ratio of the periods is not an integer, the phase between the clocks
+moves through the whole cycle in every run. Every input is driven on the
+falling edge of its clock and every output is sampled on the rising edge.
+While valid is low the data and last inputs carry random values. A beat that
+has been offered is held until it is taken.
+
+Checks made in every run
+------------------------
+
+* Every eigenvector beat is compared with the next expected beat, so each
+  beat is checked exactly once and in report order. An ok answer comes from
+  the case's ``eig.hex``. An error answer is a header alone, built from the
+  report's group and tag with the expected status.
+* A beat that waits for ``eig_ready`` keeps ``eig_valid`` high and its data
+  and last unchanged.
+* No report header is accepted while a model frame is open, while decode
+  enable is clear, or while an error answer waits behind a frame that is
+  leaving. When a model and a report both wait at an idle point, the report
+  header is never taken together with the model header.
+* From the acceptance of a report that will be answered ok until its answer
+  header appears, no model beat and no report header is accepted. The last
+  16 cycles before the header are exempt, because the header may follow the
+  end of the last layer by a few cycles.
+* Each ring byte leaves exactly 16 ``ring_clk`` cycles after the cycle in
+  which it was sampled. A recognized frame leaves with its hop count
+  decremented. Bytes 1 and 2 always pass unchanged, and bytes 3 to 7 pass
+  unchanged on every frame that is not claimed. An unrecognized frame passes
+  unchanged. No valid byte appears without an input byte 16 cycles earlier.
+* The reset rules in the next section.
+
+Reset timing at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edge counts below follow from the two synchronizer stages and the port
+stage of the core reset, which put the core into reset at the fourth ``clk``
+edge that samples ``rst_n`` low and take it out at the fourth edge that
+samples it high. An edge is counted when it samples the reset low, or high
+after a release.
+
+=============================================== =========================================
+Rule                                            Checked from
+=============================================== =========================================
+``rpt_ready`` and ``wld_ready`` low             the 4th ``clk`` edge with ``rst_n`` low
+``eig_valid`` low                               the 5th ``clk`` edge with ``rst_n`` low
+``rpt_ready`` and ``wld_ready`` still low       ``clk`` edges 1 to 5 after ``rst_n`` rises
+a ready rises while a valid is held             by ``clk`` edge 16 after ``rst_n`` rises
+``ring_out_valid`` low                          the 4th ``ring_clk`` edge with
+                                                ``ring_rst_n`` low
+=============================================== =========================================
+
+The testbench acts as the stream partners. On a core reset it drops its open
+report, model and eigenvector frames and restarts each stream with a header
+beat. Beats that move while ``rst_n`` is low are disregarded. After a ring
+reset, bytes that arrive within 3 ring cycles of the release, and bytes still
+in the delay line when the reset falls, may be dropped. Any of them that do
+leave must be unchanged or carry their normal output value.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``, and the runs that use random choices
+also take ``+seed=N``. A run ends with ``BENCH PASS``, or with ``BENCH FAIL``
+after lines that start with ``ERROR`` and give the cycle, the report or ring
+frame, the beat, and the expected and observed values. A watchdog ends a run
+that exceeds its cycle allowance, and every wait has its own time-out.
+
+============ ==================================================================
+Run          Function
+============ ==================================================================
+workload     Loads the reference model and sends the eight reference reports
+             back to back with ``eig_ready`` held high. Prints the figures
+             ``report_cycles`` (the longest time in ``clk`` cycles from a
+             report's header to its last eigenvector beat) and
+             ``array_columns``. Fails when a report exceeds
+             8,000 x 4 / COLUMNS cycles. This run gives the switching
+             activity for power analysis.
+backpressure Four reference reports, whose answers meet ``eig_ready`` random at
+             50%, alternating every cycle starting high, alternating starting
+             low, and random at 10%. The alternation starts with the first
+             cycle in which the answer header is valid.
+order        A model offered while a report computes waits, and the report is
+             answered with the old model. A report offered together with that
+             model at the idle point is decoded after the load, with the new
+             group (status 0x02). A report offered during a slow load waits
+             and is answered ok.
+mixed        The mixed case under random ``eig_ready`` at 30%, with the wrong
+             group and framing errors answered in report order behind the
+             frames that are leaving.
+saturate     The saturate case.
+nomodel      The nomodel case, then seven bad model frames: one beat short,
+             header and codebook only, one beat long, 17 layers, no layers,
+             289 scales and 1,025 weight words. Before each one, a good load
+             is proven valid by a report of another group (status 0x02). After
+             it, a report of the model's own group must answer 0x01.
+ring         IDENT, CONTROL with its reserved bits, STATUS after reset, during
+             a model frame, during a report and after loads, bad commands and
+             bad addresses, frames for other instances (hop 1, 2 and 255),
+             frames of 7 and 9 bytes, two frames one idle cycle apart, decode
+             enable cleared while a report computes (the report answers, the
+             next header is held, a model still loads, and setting the bit
+             releases the header), and REPORTS and ERRORS after traffic and
+             after a clearing write.
+reset_core   ``rst_n`` alone in a report frame (78 cycles), in a model frame
+             and in an eigenvector frame (minimum length), each with valid
+             held across the reset, so the first beat after the reset is taken
+             in the first cycle that ready allows. Decode enable is cleared
+             before the third reset and must read 1 afterwards. Then a reset
+             of minimum length at a random point of a load and two reports.
+             After every reset the model is invalid (status 0x01) and the
+             registers read their reset values.
+reset_ring   ``ring_rst_n`` on byte 4 of a frame while a report computes, with
+             bytes continuing across the release into a write frame that must
+             not execute, tried at four offsets. Claimed frames during a core
+             reset answer 0x03 with their data unchanged, and a frame begun in
+             the first ring cycle after the core reset ends is executed. The
+             core reset is then swept over the first 112 ``clk`` cycles of a
+             claimed frame, and the ring reset over its first 28 ``ring_clk``
+             cycles, each followed by a normal access.
+reset_both   Both resets together at the minimum length at a random point of
+             a load, a report and ring traffic, then the register reset
+             values, a report with no model, and a load and report that
+             answer ok.
+============ ==================================================================
+
+In the core reset sweep, a claimed frame may answer 0x00 or 0x03 depending on
+where the reset falls. A frame answered 0x03 must leave its data unchanged
+and, for a write, have no effect. A frame whose reply had already left when
+the reset fell must answer 0x00.
+
+Assertions in the RTL
+---------------------
+
+Two properties are internal, so they are asserted in the RTL and checked in
+every run of the testbench.
+
+======================= ================ =====================================================
+Assertion               Module           Property
+======================= ================ =====================================================
+layer_turnaround        csid_engine      At every product layer boundary, the next layer's
+                                         first operand enters the array at most 10 cycles
+                                         after the previous layer's last shadow copy.
+softmax_turnaround      csid_engine      The same bound from a layer's last write to the first
+                                         read of a softmax layer.
+one_request_per_bank    csid_engine      No activation bank gets more than one request (read,
+                                         write or softmax access) in a cycle.
+======================= ================ =====================================================
+
+Layers that wait on the output formatter are exempt from the turnaround
+bound, because the plan makes them wait until the formatter has read the
+banks that they overwrite.
+
+Running
+-------
+
+The sign-off command builds the testbench with Verilator and runs every entry
+of the ``bench`` list in ``design.json`` from the repository root::
+
+    signoff run signoff/csid.toml --only design,bench
+
+One run can also be built and started by hand::
+
+    verilator --binary --timing -Wno-fatal --top-module csid_tb -Mdir build/tb \
+        $(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+    build/tb/Vcsid_tb +test=reset_ring +seed=4 +period_ns=0.889
