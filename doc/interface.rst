@@ -196,7 +196,9 @@ still computing and no model frame is open.
    when ``rpt_valid`` is also high. A waiting model therefore waits for one
    report at most.
 #. A new report header is accepted at an idle point only while decode enable
-   is set, no error answer waits, and ``wld_valid`` is low.
+   is set, no answer waits, and ``wld_valid`` was low in the cycle before.
+   An answer waits from the end of its report until its header transfers on
+   ``eig_``.
 
 A report whose header is accepted is consumed to its ``rpt_last`` in any case.
 A model frame may load while the eigenvector frame of the previous report is
@@ -205,8 +207,8 @@ still leaving, because the output does not read the model.
 Output order
 ~~~~~~~~~~~~
 
-Answers leave in report order. At most one error answer waits behind a frame
-that is leaving, and no report header is accepted while one waits.
+Answers leave in report order. At most one answer waits behind a frame that
+is leaving, and no report header is accepted while one waits.
 
 Configuration ring
 ------------------
@@ -243,7 +245,10 @@ Status Name          Meaning
 0x03   no answer     the core was in reset or did not answer in time; data left unchanged
 ====== ============= ===================================================================
 
-A frame for another instance leaves with bytes 1 to 7 unchanged.
+A frame for another instance leaves with bytes 1 to 7 unchanged. The data
+bytes of a write, and of any frame answered with status 0x01, 0x02 or 0x03,
+leave unchanged. A bad command is answered with 0x01 even while the core is in
+reset.
 
 Registers
 ~~~~~~~~~
@@ -263,10 +268,13 @@ Address Name      Access Content                                                
 
 Busy is set while a report is computing or a model frame is open. The
 counters count a frame when its header beat is transferred on ``eig_``, and
-wrap at 2^32.
+wrap at 2^32. A frame counted in the cycle of a clearing write is kept, so the
+counter then reads 1. Writes to IDENT and STATUS are ignored and answered with
+status 0x00.
 
 Clearing decode enable stops new report headers at the port (``rpt_ready``
-stays low for them) and lets every accepted report finish and answer. Model
+stays low for them) and lets every accepted report finish and answer. A header
+may still be accepted in the two cycles after the write takes effect. Model
 frames still load while it is clear.
 
 Resets
@@ -304,7 +312,9 @@ state on the same reset.
 While the core is in reset, a frame claimed by this instance leaves with
 status 0x03. A ring reset drops the frames in the delay line (``ring_out_valid``
 is low during the reset), and bytes are ignored up to the first idle cycle
-after it.
+after it. The ring logic leaves reset two to three ``ring_clk`` edges after
+``ring_rst_n`` rises, so a frame that must be recognized starts after at
+least three idle cycles.
 
 Throughput
 ----------
