@@ -69,6 +69,7 @@
       "+test=order",
       "+test=mixed +seed=4",
       "+test=saturate",
+      "+test=pair0 +seed=6",
       "+test=nomodel",
       "+test=ring +seed=2",
       "+test=reset_core +seed=3",

@@ -127,6 +127,12 @@ mixed        The mixed case under random ``eig_ready`` at 30%, with the wrong
              group and framing errors answered in report order behind the
              frames that are leaving.
 saturate     The saturate case.
+pair0        The pair0 case, whose int16 result lies in pair 0 over the latent.
+             The four reports are sent back to back. Each answer header is
+             taken at once, then ``eig_ready`` is held low for 300 cycles and
+             is random at 50%, so each later report is accepted and its
+             codeword taken while the previous answer is unsent. Prints
+             ``reports_behind_answer`` and fails unless it is 3.
 nomodel      The nomodel case, then seven bad model frames: one beat short,
              header and codebook only, one beat long, 17 layers, no layers,
              289 scales and 1,025 weight words. Before each one, a good load

@@ -20,6 +20,7 @@ INTERLEAVED = 0
 SINGLE = 1
 
 LAYER_NAMES = ["conv1", "conv2", "query", "key", "value", "scores", "softmax", "attention", "head"]
+SHORT_LAYER_NAMES = ["conv1", "query", "key", "value", "scores", "softmax", "attention", "head"]
 
 
 def layout():
@@ -58,6 +59,47 @@ def layout():
                    row_tensor=attention, destination=head),
     ]
 
+    return assign_bases(layers)
+
+
+def short_layout():
+    """One conv1d, attention and the int16 head, ending in pair 0."""
+    latent = Tensor(0, INTERLEAVED, 0)
+    x1 = Tensor(0, INTERLEAVED, 0)
+    query = Tensor(32, SINGLE, 0)
+    value = Tensor(32, SINGLE, 1)
+    key = Tensor(96, SINGLE, 1)
+    scores = Tensor(64, SINGLE, 0)
+    probabilities = Tensor(96, SINGLE, 0)
+    attention = Tensor(128, INTERLEAVED, 0)
+    # H is placed over the latent, so the next report's latent write must wait for the formatter
+    head = Tensor(0, SINGLE, 0)
+
+    layers = [
+        Descriptor(CONV3, POSITIONS, CHANNELS, 3 * LATENT_CHANNELS, LATENT_CHANNELS, relu=True,
+                   source_pair=0, row_tensor=latent, destination=x1),
+        Descriptor(MATMUL, POSITIONS, CHANNELS, CHANNELS, source_pair=1, row_tensor=x1,
+                   destination=query),
+        Descriptor(MATMUL, POSITIONS, CHANNELS, CHANNELS, source_pair=1, row_tensor=x1,
+                   destination=key),
+        Descriptor(MATMUL, CHANNELS, POSITIONS, CHANNELS, row_from_weights=True,
+                   column_from_activations=True, scale_by_row=True, source_pair=1,
+                   column_tensor=x1, destination=value),
+        Descriptor(MATMUL, POSITIONS, POSITIONS, CHANNELS, column_from_activations=True,
+                   source_pair=0, row_tensor=query, column_tensor=key, destination=scores),
+        Descriptor(SOFTMAX, POSITIONS, POSITIONS, exponent_multiplier=SOFTMAX_MULTIPLIER,
+                   source_pair=1, row_tensor=scores, destination=probabilities),
+        Descriptor(MATMUL, POSITIONS, CHANNELS, POSITIONS, column_from_activations=True,
+                   row_unsigned=True, source_pair=0, row_tensor=probabilities,
+                   column_tensor=value, destination=attention),
+        Descriptor(MATMUL, POSITIONS, HEAD_CHANNELS, CHANNELS, out16=True, source_pair=1,
+                   row_tensor=attention, destination=head),
+    ]
+    return assign_bases(layers)
+
+
+def assign_bases(layers):
+    """Pack weight and scale bases in layer order."""
     weight_base = 0
     scale_base = 0
     for layer in layers:
@@ -181,8 +223,15 @@ def percentile_scales(index, layer, groups):
 
 
 def build_reference(seed=1, group=5, calibration_latents=8):
+    return build_network(layout(), seed, group, calibration_latents)
+
+
+def build_short(seed=4, group=7, calibration_latents=8):
+    return build_network(short_layout(), seed, group, calibration_latents)
+
+
+def build_network(layers, seed, group, calibration_latents):
     generator = random.Random(seed)
-    layers = layout()
     codebook = spread_codebook(generator)
     weight_bytes = []
     for layer in layers:
@@ -270,7 +319,10 @@ def statistics(model, latents):
 
 
 def main():
-    for name, model in (("reference", build_reference()), ("saturation", build_saturation())):
+    networks = (("reference", build_reference(), LAYER_NAMES),
+                ("saturation", build_saturation(), LAYER_NAMES),
+                ("short", build_short(), SHORT_LAYER_NAMES))
+    for name, model, names in networks:
         generator = random.Random(100)
         totals = statistics(model, random_latents(generator, model.codebook, 8))
         print(f"{name} network, 8 random latents")
@@ -279,7 +331,7 @@ def main():
             if entry.outputs == 0:
                 continue
             share = 100.0 * entry.saturated / entry.outputs
-            print(f"{LAYER_NAMES[index]:10} {entry.outputs:8} {share:9.1f}% {entry.ties:6}"
+            print(f"{names[index]:10} {entry.outputs:8} {share:9.1f}% {entry.ties:6}"
                   f" {entry.largest_acc:14}")
         print()
 

@@ -5,11 +5,12 @@ module csid_tb;
   import csid_pkg::COLUMNS;
 
   // case files
-  localparam int CASES = 4;
+  localparam int CASES = 5;
   localparam int REFERENCE = 0;
   localparam int MIXED = 1;
   localparam int SATURATE = 2;
   localparam int NOMODEL = 3;
+  localparam int PAIR0 = 4;
   localparam int WLD = 0;
   localparam int RPT = 1;
   localparam int EIG = 2;
@@ -65,6 +66,8 @@ module csid_tb;
   localparam int EIG_RANDOM = 1;
   localparam int EIG_ALTERNATE_HIGH = 2;
   localparam int EIG_ALTERNATE_LOW = 3;
+  localparam int EIG_LATE = 4;
+  localparam int EIG_HOLD_CYCLES = 300;
 
   typedef struct packed {
     logic last;
@@ -269,6 +272,7 @@ module csid_tb;
     names[MIXED] = "mixed";
     names[SATURATE] = "saturate";
     names[NOMODEL] = "nomodel";
+    names[PAIR0] = "pair0";
     for (int source = 0; source < CASES; source++) begin
       frame_count[source][WLD] = 0;
       if (source != NOMODEL)
@@ -309,6 +313,7 @@ module csid_tb;
   longint model_header_cycle = 0;
   bit decode_disabled = 0;
   int reports_accepted = 0;
+  int reports_behind_answer = 0;
   int answers_done = 0;
   int models_taken = 0;
   longint rpt_beats_taken = 0;
@@ -373,6 +378,7 @@ module csid_tb;
       EIG_RANDOM: eig_ready = random_below(100) < eig_ready_percent;
       EIG_ALTERNATE_HIGH: eig_ready = eig_phase % 2 == 0;
       EIG_ALTERNATE_LOW: eig_ready = eig_phase % 2 == 1;
+      EIG_LATE: eig_ready = eig_phase == 0 || (eig_phase > EIG_HOLD_CYCLES && random_below(100) < eig_ready_percent);
       default: eig_ready = 1'b1;
     endcase
   end
@@ -488,6 +494,8 @@ module csid_tb;
         if (!answers[i].ok)
           fail($sformatf("report header accepted while the error answer to report %0d waits", answers[i].report));
       note_intrusion("report header");
+      if (answers.size() > 0)
+        reports_behind_answer++;
       if (rpt_expects.size() == 0) begin
         fail("bench: report frame without an expectation");
       end else begin
@@ -1179,6 +1187,26 @@ module csid_tb;
       fail($sformatf("%0d answers for %0d reports", answers_done, reports));
   endtask
 
+  // the short network leaves H in pair 0, over the latent, so every report after the first is
+  // accepted while the answer before it still has to be read from the banks that its latent would overwrite
+  task automatic test_pair0();
+    int reports;
+    reports = frame_count[PAIR0][RPT];
+    cycle_limit = cycle + report_limit(reports) + 8000;
+    eig_ready_mode = EIG_LATE;
+    eig_ready_percent = 50;
+    start_model(PAIR0);
+    for (int k = 0; k < reports; k++)
+      queue_report(PAIR0, k);
+    wait_answers(report_limit(reports) + 8000);
+    if (answers_done != reports)
+      fail($sformatf("%0d answers for %0d reports", answers_done, reports));
+    $display("FIGURE reports_behind_answer %0d", reports_behind_answer);
+    if (reports_behind_answer != reports - 1)
+      fail($sformatf("%0d of %0d reports were accepted while the previous answer was leaving", reports_behind_answer,
+                     reports - 1));
+  endtask
+
   task automatic test_saturate();
     int reports;
     reports = frame_count[SATURATE][RPT];
@@ -1622,6 +1650,7 @@ module csid_tb;
       "order": test_order();
       "mixed": test_mixed();
       "saturate": test_saturate();
+      "pair0": test_pair0();
       "nomodel": test_nomodel();
       "ring": test_ring();
       "reset_core": test_reset_core();
