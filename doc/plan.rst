@@ -184,10 +184,15 @@ two writes in one cycle for int16 results.
 Softmax
 ~~~~~~~
 
-Softmax runs eight queries at a time, one lane each, over one block of S: a
-pass over the N keys finds the row maxima, a second pass sums the exponents,
-a restoring divider forms the 16-bit reciprocals in 16 cycles, and a third
-pass recomputes each exponent, normalizes it and writes P.
+Softmax runs eight queries at a time over one block of S. Every query keeps
+its own row maximum, exponent sum and score byte, and two exponent lanes, each
+with an exponent unit, a normalizer and a restoring divider, serve four queries
+each in turn. A pass over the N keys finds the row maxima, a second pass sums
+the exponents, the dividers form the 16-bit reciprocals in 16 cycles per
+query, and a third pass recomputes each exponent, normalizes it and writes P.
+The second and third passes read one word of S every four cycles. The layer
+is a small share of a report's cycles, so the arithmetic is shared to save
+area.
 
 Layer turnaround
 ~~~~~~~~~~~~~~~~

@@ -53,4 +53,7 @@ package csid_pkg;
   // from a tile's last step at the array input to its column 0 on the drain port
   localparam int ARRAY_DRAIN_LATENCY = 3;
 
+  // softmax exponent units and normalizers, each serving ROWS / SOFTMAX_EXP_LANES queries in turn
+  localparam int SOFTMAX_EXP_LANES = 2;
+
 endpackage

@@ -1,54 +1,66 @@
 module csid_softmax_lane (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        scan_en,
-  input  logic [7:0]  score,
-  input  logic [15:0] multiplier,
-  input  logic        max_load,
-  input  logic        max_first,
-  input  logic        difference_load,
-  input  logic        scale_load,
-  input  logic        table_load,
-  input  logic        exponent_load,
-  input  logic        sum_load,
-  input  logic        sum_first,
-  input  logic        divide_start,
-  input  logic        divide_step,
-  input  logic        product_load,
-  input  logic        probability_load,
-  output logic [7:0]  probability
+  input  logic                                     clk,
+  input  logic                                     rst,
+  input  logic                                     scan_en,
+  input  logic [csid_pkg::ROWS/csid_pkg::SOFTMAX_EXP_LANES*8-1:0] scores,
+  input  logic [15:0]                              multiplier,
+  input  logic                                     max_load,
+  input  logic                                     max_first,
+  input  logic                                     score_load,
+  input  logic [$clog2(csid_pkg::ROWS/csid_pkg::SOFTMAX_EXP_LANES)-1:0] slot,
+  input  logic                                     difference_load,
+  input  logic                                     scale_load,
+  input  logic                                     table_load,
+  input  logic                                     exponent_load,
+  input  logic                                     sum_load,
+  input  logic                                     sum_first,
+  input  logic                                     divide_step,
+  input  logic                                     divide_first,
+  input  logic                                     divide_last,
+  input  logic                                     product_load,
+  input  logic                                     probability_load,
+  output logic [csid_pkg::ROWS/csid_pkg::SOFTMAX_EXP_LANES*8-1:0] probabilities
 );
 
-  logic               max_clk;
-  logic               front_clk;
-  logic               back_clk;
-  logic               sum_clk;
-  logic               divide_clk;
-  logic               normalize_clk;
-  logic signed [7:0]  row_max;
-  logic [7:0]         difference;
-  logic               scaled_overflow;
-  logic [3:0]         scaled_whole;
-  logic [11:0]        scaled_fraction;
-  logic [23:0]        scaled;
-  logic [15:0]        table_value;
-  logic [9:0]         table_delta;
-  logic [16:0]        step;
-  logic [15:0]        table_entry;
-  logic [9:0]         table_interpolation;
-  logic [3:0]         table_whole;
-  logic               table_overflow;
-  logic [15:0]        fraction_power;
-  logic [15:0]        exponent;
-  logic [21:0]        sum;
-  logic [21:0]        remainder;
-  logic [22:0]        trial;
-  logic [15:0]        reciprocal;
-  logic [23:0]        product_low;
-  logic [23:0]        product_high;
-  logic [31:0]        rounded;
+  import csid_pkg::*;
 
-  // pass 1: row maximum
+  localparam int QUERIES = ROWS / SOFTMAX_EXP_LANES;
+
+  logic                     max_clk;
+  logic                     score_clk;
+  logic                     front_clk;
+  logic                     back_clk;
+  logic                     sum_clk;
+  logic                     divide_clk;
+  logic                     reciprocal_clk;
+  logic                     normalize_clk;
+  logic signed [7:0]        row_max [QUERIES];
+  logic [7:0]               score [QUERIES];
+  logic [7:0]               difference;
+  logic [23:0]              scaled;
+  logic                     scaled_overflow;
+  logic [3:0]               scaled_whole;
+  logic [11:0]              scaled_fraction;
+  logic [15:0]              table_value;
+  logic [9:0]               table_delta;
+  logic [16:0]              step;
+  logic [15:0]              table_entry;
+  logic [9:0]               table_interpolation;
+  logic [3:0]               table_whole;
+  logic                     table_overflow;
+  logic [15:0]              fraction_power;
+  logic [15:0]              exponent;
+  logic [21:0]              sum [QUERIES];
+  logic [21:0]              sum_next;
+  logic [21:0]              remainder;
+  logic [21:0]              partial;
+  logic [22:0]              trial;
+  logic [QUERIES*16-1:0]    reciprocals;
+  logic [15:0]              reciprocal;
+  logic [3:0][19:0]         product;
+  logic [31:0]              rounded;
+
+  // pass 1: row maxima of all queries at once
   csid_clock_gate u_max_gate (
     .clk         (clk),
     .enable      (rst | max_load),
@@ -56,9 +68,23 @@ module csid_softmax_lane (
     .gated_clk   (max_clk)
   );
 
-  always_ff @(posedge max_clk)
-    if (max_first || $signed(score) > row_max)
-      row_max <= score;
+  for (genvar query = 0; query < QUERIES; query++) begin : g_query
+    always_ff @(posedge max_clk)
+      if (max_first || $signed(scores[8*query +: 8]) > row_max[query])
+        row_max[query] <= scores[8*query +: 8];
+  end
+
+  // scores of one key, held while the queries take turns
+  csid_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (rst | score_load),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk)
+    for (int query = 0; query < QUERIES; query++)
+      score[query] <= scores[8*query +: 8];
 
   // exponent: difference and scaling
   csid_clock_gate u_front_gate (
@@ -71,7 +97,7 @@ module csid_softmax_lane (
   assign scaled = difference * multiplier;
 
   always_ff @(posedge front_clk) begin
-    difference <= row_max - score;
+    difference <= row_max[slot] - score[slot];
     scaled_overflow <= |scaled[23:16];
     scaled_whole <= scaled[15:12];
     scaled_fraction <= scaled[11:0];
@@ -134,37 +160,58 @@ module csid_softmax_lane (
     exponent <= table_overflow ? '0 : fraction_power >> table_whole;
   end
 
-  // pass 2: sum of exponents
+  // pass 2: exponent sums
+  // The sums rotate by one query on every exponent, so one adder serves the lane. The divider rotates them
+  // again at the end of each reciprocal, and sum[0] is always the query being summed or divided.
   csid_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (rst | sum_load),
+    .enable      (rst | sum_load | (divide_step & divide_last)),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
-  always_ff @(posedge sum_clk)
-    sum <= (sum_first ? '0 : sum) + 22'(exponent);
+  assign sum_next = sum_load ? (sum_first ? '0 : sum[0]) + 22'(exponent) : sum[0];
 
-  // reciprocal (2^31 - 1) / sum, one quotient bit a cycle
+  always_ff @(posedge sum_clk) begin
+    for (int query = 0; query < QUERIES - 1; query++)
+      sum[query] <= sum[query + 1];
+    sum[QUERIES-1] <= sum_next;
+  end
+
+  // reciprocals (2^31 - 1) / sum, one quotient bit a cycle, queries in turn
   // the dividend's upper 15 bits are 32767, below any sum, and every later dividend bit is a one
   csid_clock_gate u_divide_gate (
     .clk         (clk),
-    .enable      (rst | divide_start | divide_step),
+    .enable      (rst | divide_step),
     .test_enable (scan_en),
     .gated_clk   (divide_clk)
   );
 
-  assign trial = {remainder, 1'b1} - {1'b0, sum};
+  assign partial = divide_first ? 22'h007fff : remainder;
+  assign trial = {partial, 1'b1} - {1'b0, sum[0]};
 
   always_ff @(posedge divide_clk)
-    if (divide_start) begin
-      remainder <= 22'h007fff;
-    end else begin
-      remainder <= trial[22] ? {remainder[20:0], 1'b1} : trial[21:0];
-      reciprocal <= {reciprocal[14:0], ~trial[22]};
-    end
+    remainder <= trial[22] ? {partial[20:0], 1'b1} : trial[21:0];
+
+  // Quotient bits shift in from the bottom, so query 0 ends at the top. Each product then rotates the
+  // reciprocals by one query, which keeps the multiplier operand free of a select.
+  csid_clock_gate u_reciprocal_gate (
+    .clk         (clk),
+    .enable      (rst | divide_step | product_load),
+    .test_enable (scan_en),
+    .gated_clk   (reciprocal_clk)
+  );
+
+  assign reciprocal = reciprocals[QUERIES*16-1 -: 16];
+
+  always_ff @(posedge reciprocal_clk)
+    if (divide_step)
+      reciprocals <= {reciprocals[QUERIES*16-2:0], ~trial[22]};
+    else
+      reciprocals <= {reciprocals[QUERIES*16-17:0], reciprocal};
 
   // pass 3: normalize
+  // the 16 x 16 product is registered as four 16 x 4 partial products to meet the cycle
   csid_clock_gate u_normalize_gate (
     .clk         (clk),
     .enable      (rst | product_load | probability_load),
@@ -172,12 +219,15 @@ module csid_softmax_lane (
     .gated_clk   (normalize_clk)
   );
 
-  assign rounded = (32'(product_high) << 8) + 32'(product_low) + 32'h0040_0000;
+  assign rounded = 32'(product[0]) + (32'(product[1]) << 4) + (32'(product[2]) << 8) + (32'(product[3]) << 12)
+                   + 32'h0040_0000;
 
   always_ff @(posedge normalize_clk) begin
-    product_low <= exponent * reciprocal[7:0];
-    product_high <= exponent * reciprocal[15:8];
-    probability <= rounded[31] ? 8'hff : rounded[30:23];
+    if (product_load)
+      for (int part = 0; part < 4; part++)
+        product[part] <= exponent * reciprocal[4*part +: 4];
+    if (probability_load)
+      probabilities <= {rounded[31] ? 8'hff : rounded[30:23], probabilities[QUERIES*8-1:8]};
   end
 
 endmodule

@@ -84,10 +84,16 @@ module csid_softmax_tb;
     assign act_rdata[64*bank +: 64] = read_data[bank];
   end
 
-  // exponents and reciprocals, seen inside the lanes
-  for (genvar lane = 0; lane < ROWS; lane++) begin : g_probe
-    assign lane_exponent[16*lane +: 16] = dut.g_lane[lane].u_lane.exponent;
-    assign lane_reciprocal[16*lane +: 16] = dut.g_lane[lane].u_lane.reciprocal;
+  // exponents and reciprocals, seen inside the lanes, each lane taking its queries in turn
+  localparam int QUERIES = ROWS / SOFTMAX_EXP_LANES;
+
+  for (genvar lane = 0; lane < SOFTMAX_EXP_LANES; lane++) begin : g_probe
+    for (genvar query = 0; query < QUERIES; query++) begin : g_query
+      assign lane_reciprocal[16*(QUERIES*lane+query) +: 16] =
+        dut.g_lane[lane].u_lane.reciprocals[16*(QUERIES-query)-1 -: 16];
+      assign lane_exponent[16*(QUERIES*lane+query) +: 16] = query == int'(dut.stage_slot[5])
+        ? dut.g_lane[lane].u_lane.exponent : expected_exponent[exponent_index][16*(QUERIES*lane+query) +: 16];
+    end
   end
 
   always @(negedge clk)
@@ -97,9 +103,10 @@ module csid_softmax_tb;
           $display("%t: exponents %h, expected %h", $time, lane_exponent, expected_exponent[exponent_index]);
           errors++;
         end
-        exponent_index++;
+        if (int'(dut.stage_slot[5]) == QUERIES - 1)
+          exponent_index++;
       end
-      if (dut.product_load && dut.stage_first[4]) begin
+      if (dut.product_load && dut.stage_first[5] && dut.stage_slot[5] == '0) begin
         if (lane_reciprocal !== expected_reciprocal[reciprocal_index]) begin
           $display("%t: reciprocals %h, expected %h", $time, lane_reciprocal,
                    expected_reciprocal[reciprocal_index]);
