@@ -22,3 +22,13 @@ coverage:
 
 xcheck:
 	scripts/xcheck.sh build/xcheck
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+ci: model-check unit xcheck
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan

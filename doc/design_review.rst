@@ -7,6 +7,9 @@ failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs, and the RTL
 assertions are listed in the verification document. The last column says
 whether the cover has been run on the current design, and with what result.
+Bench results are from ``signoff run signoff/csid.toml --only
+lock,design,bench``, and unit results from ``make unit``, on the commit that
+last changed this table.
 
 First review
 ------------
@@ -32,7 +35,7 @@ First review
        column's 8 lanes finish together and drain as one word.
      - RTL assertion of at most 10 cycles at every layer boundary, over
        ``test=workload``; placed timing of the broadcast stage
-     - open
+     - assertion held in every bench run; placed timing pending
    * - R2
      - A registered ``eig_ready`` told the output stage of a transfer one
        cycle late, so a beat was sent twice or lost when the precoder
@@ -42,7 +45,7 @@ First review
        a two-entry skid buffer behind it.
      - ``test=backpressure`` (random, and alternating every cycle in both
        phases); the ``eig_`` port budget at sign-off
-     - open
+     - pass
    * - R3
      - A model arriving during a report rewrote the weights and descriptors
        in use, a report during a load ran on a half-written model, a bad
@@ -54,7 +57,7 @@ First review
        model beat while a report computes, and the model first at an idle
        point.
      - ``test=order``, ``test=nomodel``, ``test=reset_core``
-     - open
+     - pass
    * - R4
      - With ``rpt_valid`` high as ``rst_n`` fell, ``rpt_ready`` was still
        high at the edge where the capture flops reset, so a beat was lost.
@@ -66,7 +69,7 @@ First review
        the minimum reset lengths are derived in the interface.
      - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``; the
        four-state reset simulation
-     - open
+     - pass, and the four-state run passes
    * - R5
      - A frame claimed at hop count 0 was forwarded still at 0, so later
        instances executed it too. After a ring reset in mid-frame, a data
@@ -77,7 +80,7 @@ First review
        bad frame until an idle cycle. A claimed frame gets status 0x03 while
        the core is in reset.
      - ``test=ring``, ``test=reset_ring``
-     - open
+     - pass
    * - R6
      - A bad report could be answered ahead of an earlier report's frame,
        and a run of bad reports under backpressure needed an unbounded
@@ -86,7 +89,7 @@ First review
      - Answers leave in report order. At most one error answer waits, and
        no report header is accepted meanwhile.
      - ``test=mixed`` under ``eig_ready`` backpressure
-     - open
+     - failed once (an answer in the output stage counted as sent), fixed, then pass
    * - R7
      - The next layer's first reads met the previous layer's last writes in
        the same banks (scores after the V projection, softmax into P x V).
@@ -96,7 +99,7 @@ First review
        bank never sees a read and a write in one cycle. This replaces the
        plan's bubble insertion, and costs at most the turnaround per layer.
      - RTL assertion of one access per bank per cycle, over every bench run
-     - open
+     - pass
    * - R8
      - The reference network needs 260 scale entries against 256 planned,
        and the transposed V projection needs 8 scales in one drained word.
@@ -104,7 +107,7 @@ First review
      - 288 scale entries, and a per-lane scale set loaded during each tile
        for layers whose scale follows the row.
      - ``test=workload`` against the reference model, bit for bit
-     - open
+     - pass
    * - R9
      - At 6 columns a tile of keys straddled two words, needing three reads
        of one pair in a cycle.
@@ -114,7 +117,7 @@ First review
        are aligned to words and padded with zero flags.
      - ``test=workload`` at the chosen COLUMNS; unit runs of the engine at
        COLUMNS 3 to 6
-     - open
+     - pass at 3; engine unit runs pass at 3 to 6
    * - R10
      - The southwest quarter started near 80% utilization while the bands
        beside the macro arms held little.
@@ -163,7 +166,7 @@ Second set of cases
        report at most, and every accepted report is decoded with the model
        valid at its acceptance.
      - ``test=order``
-     - open
+     - pass
    * - S2
      - A network with one conv layer leaves its int16 result in pair 0,
        where the next report's latent goes. With ``eig_ready`` low early in
@@ -173,7 +176,7 @@ Second set of cases
        still has to read the pair that it writes.
      - a bench run with a network whose result lies in pair 0, under
        ``eig_ready`` backpressure
-     - open
+     - pass; an early dequantizer write is not caught, because the formatter reads the overlapping words first
    * - S3
      - A core reset in mid-frame left the precoder inside an old frame and
        the uplink decoder in the middle of a report, so a codeword beat was
@@ -184,7 +187,7 @@ Second set of cases
        the reset's effect.
      - ``test=reset_core``, with resets inside report, model and
        eigenvector frames
-     - open
+     - pass
    * - S4
      - The effect of clearing decode enable, and its reset value, were not
        specified. One reading stalls an accepted report, so that a model
@@ -193,4 +196,4 @@ Second set of cases
      - Decode enable resets to 1. Clearing it holds new report headers at
        the port and lets accepted reports finish. Model frames still load.
      - ``test=ring``
-     - open
+     - pass
