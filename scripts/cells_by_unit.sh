@@ -22,14 +22,13 @@ done
 
 # every unit below the top stays a module of its own, so cells are counted per unit
 yosys -q -l "$out/yosys.log" -p "
-read_slang --ignore-assertions tests/xcheck/cell_stubs.v $rtl_list --top csid;
+read_slang --ignore-assertions --keep-hierarchy tests/xcheck/cell_stubs.v $rtl_list --top csid;
 hierarchy -top csid;
 synth -run :fine;
-keep_hierarchy csid_*;
-synth -flatten -run coarse:fine;
+synth -run coarse:fine;
 synth -run fine:;
 dfflibmap $liberty_args;
 abc -D 889 $liberty_args;
 opt_clean -purge;
 tee -o $out/stat.txt stat $liberty_args"
-grep -E "^=== |Number of cells|Chip area" "$out/stat.txt"
+python3 scripts/cells_by_unit.py "$out/stat.txt"
