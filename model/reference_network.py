@@ -21,6 +21,8 @@ SINGLE = 1
 
 LAYER_NAMES = ["conv1", "conv2", "query", "key", "value", "scores", "softmax", "attention", "head"]
 SHORT_LAYER_NAMES = ["conv1", "query", "key", "value", "scores", "softmax", "attention", "head"]
+MIXED_LAYER_NAMES = ["conv1", "pointwise", "query", "key", "value", "scores", "softmax", "attention",
+                     "narrow1", "narrow4", "rowscale", "head"]
 
 
 def layout():
@@ -98,6 +100,61 @@ def short_layout():
     return assign_bases(layers)
 
 
+def mixed_layout():
+    """Reference attention fed by a pointwise layer, with three short-reduction layers widening Y."""
+    latent = Tensor(0, INTERLEAVED, 0)
+    x1 = Tensor(0, INTERLEAVED, 0)
+    x2 = Tensor(32, INTERLEAVED, 0)
+    query = Tensor(32, SINGLE, 0)
+    value = Tensor(32, SINGLE, 1)
+    key = Tensor(96, SINGLE, 1)
+    scores = Tensor(64, SINGLE, 0)
+    probabilities = Tensor(96, SINGLE, 0)
+    attention = Tensor(128, INTERLEAVED, 0)
+    head = Tensor(128, SINGLE, 0)
+
+    # short layers read a few channels of X1 and append channels 32 to 46 of Y
+    narrow1_rows = Tensor(0, INTERLEAVED, 0)
+    narrow4_rows = Tensor(1, INTERLEAVED, 0)
+    rowscale_rows = Tensor(5, INTERLEAVED, 0)
+    narrow1_out = Tensor(160, INTERLEAVED, 0)
+    narrow4_out = Tensor(166, INTERLEAVED, 0)
+    rowscale_out = Tensor(172, INTERLEAVED, 0)
+    narrow = 6
+    rowscale_columns = 3
+    head_reduction = CHANNELS + 2 * narrow + rowscale_columns
+
+    layers = [
+        Descriptor(CONV3, POSITIONS, CHANNELS, 3 * LATENT_CHANNELS, LATENT_CHANNELS, relu=True,
+                   source_pair=0, row_tensor=latent, destination=x1),
+        Descriptor(MATMUL, POSITIONS, CHANNELS, CHANNELS, relu=True, source_pair=1, row_tensor=x1,
+                   destination=x2),
+        Descriptor(MATMUL, POSITIONS, CHANNELS, CHANNELS, source_pair=0, row_tensor=x2,
+                   destination=query),
+        Descriptor(MATMUL, POSITIONS, CHANNELS, CHANNELS, source_pair=0, row_tensor=x2,
+                   destination=key),
+        Descriptor(MATMUL, CHANNELS, POSITIONS, CHANNELS, row_from_weights=True,
+                   column_from_activations=True, scale_by_row=True, source_pair=0,
+                   column_tensor=x2, destination=value),
+        Descriptor(MATMUL, POSITIONS, POSITIONS, CHANNELS, column_from_activations=True,
+                   source_pair=1, row_tensor=query, column_tensor=key, destination=scores),
+        Descriptor(SOFTMAX, POSITIONS, POSITIONS, exponent_multiplier=SOFTMAX_MULTIPLIER,
+                   source_pair=0, row_tensor=scores, destination=probabilities),
+        Descriptor(MATMUL, POSITIONS, CHANNELS, POSITIONS, column_from_activations=True,
+                   row_unsigned=True, source_pair=1, row_tensor=probabilities,
+                   column_tensor=value, destination=attention),
+        Descriptor(MATMUL, POSITIONS, narrow, 1, source_pair=1, row_tensor=narrow1_rows,
+                   destination=narrow1_out),
+        Descriptor(MATMUL, POSITIONS, narrow, 4, source_pair=1, row_tensor=narrow4_rows,
+                   destination=narrow4_out),
+        Descriptor(MATMUL, POSITIONS, rowscale_columns, 2, scale_by_row=True, source_pair=1,
+                   row_tensor=rowscale_rows, destination=rowscale_out),
+        Descriptor(MATMUL, POSITIONS, HEAD_CHANNELS, head_reduction, out16=True, source_pair=0,
+                   row_tensor=attention, destination=head),
+    ]
+    return assign_bases(layers)
+
+
 def assign_bases(layers):
     """Pack weight and scale bases in layer order."""
     weight_base = 0
@@ -109,7 +166,8 @@ def assign_bases(layers):
         scale_base += layer.rows if layer.scale_by_row else layer.columns
         if layer.row_from_weights or not layer.column_from_activations:
             layer.weight_base = weight_base
-            weight_base += layer.reduction * (layer.rows if layer.row_from_weights else layer.columns) // 8
+            weight_bytes = layer.reduction * (layer.rows if layer.row_from_weights else layer.columns)
+            weight_base += (weight_bytes + 7) // 8
     return layers
 
 
@@ -230,6 +288,10 @@ def build_short(seed=4, group=7, calibration_latents=8):
     return build_network(short_layout(), seed, group, calibration_latents)
 
 
+def build_mixed(seed=2, group=9, calibration_latents=8):
+    return build_network(mixed_layout(), seed, group, calibration_latents)
+
+
 def build_network(layers, seed, group, calibration_latents):
     generator = random.Random(seed)
     codebook = spread_codebook(generator)
@@ -238,6 +300,7 @@ def build_network(layers, seed, group, calibration_latents):
         shape = weight_shape(layer)
         if shape:
             weight_bytes.extend(random_weights(generator, shape[0] * shape[1]))
+            weight_bytes.extend([0] * (-len(weight_bytes) % 8))
     scales = [(1, 0)] * sum(scale_count(layer) for layer in layers)
     model = Model(group, codebook, layers, scales, pack_words(weight_bytes))
     calibrate(model, random_latents(generator, codebook, calibration_latents), percentile_scales)
@@ -321,7 +384,8 @@ def statistics(model, latents):
 def main():
     networks = (("reference", build_reference(), LAYER_NAMES),
                 ("saturation", build_saturation(), LAYER_NAMES),
-                ("short", build_short(), SHORT_LAYER_NAMES))
+                ("short", build_short(), SHORT_LAYER_NAMES),
+                ("mixed", build_mixed(), MIXED_LAYER_NAMES))
     for name, model, names in networks:
         generator = random.Random(100)
         totals = statistics(model, random_latents(generator, model.codebook, 8))
