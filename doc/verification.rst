@@ -22,11 +22,14 @@ other 16 digits carry the data. The first line is a comment.
 Case       Content
 ========== ====================================================================
 reference  the reference network for group 5 and eight reports
-mixed      a group 9 model, then reports of group 9, group 5, a short frame, a
+mixed      a group 9 model that uses all 288 scales and has layers with K of 1,
+           2 and 4, then reports of group 9, group 5, a short frame, a
            long frame and two more of group 9
 saturate   a group 3 model that drives the accumulators and requantizers into
            saturation, and two reports
 nomodel    two reports, sent with no model loaded
+pair0      a short network whose int16 result overlaps the latent in pair 0,
+           and four reports
 ========== ====================================================================
 
 The testbench builds the bad model frames itself from the reference model
@@ -194,6 +197,25 @@ one_request_per_bank    csid_engine      No activation bank gets more than one r
 Layers that wait on the output formatter are exempt from the turnaround
 bound, because the plan makes them wait until the formatter has read the
 banks that they overwrite.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage over all runs and
+draws mutants of the RTL. The figures are in the README with the commit that
+gave them. Two mutants in control logic survive, and no port-level test can
+see either under the specified clocks:
+
+* the reset term of the enable of a softmax lane's reciprocal clock gate.
+  The reciprocal registers have no reset, and the divider rewrites every bit
+  before the normalizing pass reads them.
+* the ring-side hold of the FIFO link reset shortened from three ``ring_clk``
+  cycles to one. The core side leaves reset within about two ``clk`` cycles,
+  and nothing enters a FIFO until a frame has been recognized, which takes at
+  least three idle cycles and eight bytes.
+
+The scale table's last entries and the writer's scale fetch for short tiles
+were first reached by no case. The mixed case's model was extended for them.
 
 Running
 -------
