@@ -32,3 +32,16 @@ ci: model-check unit xcheck
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+
+scan-shift:
+	scripts/scan_shift.sh $(PLACED_ODB) $(SCAN_CHAINS) build/scan
+
+# a chain list with one flop left out must fail the shift
+scan-shift-fails: scan-shift
+	mkdir -p build/scan_bad
+	awk '!/^0 0 / || done++' $(SCAN_CHAINS) > build/scan_bad/chains.txt
+	lengths=$$(awk '!/^#/ {count[$$1]++} END {for (chain = 0; chain < 9; chain++) printf "+length%d=%d ", chain, count[chain]}' build/scan_bad/chains.txt); \
+	if build/scan/obj/Vcsid_scan_tb $$lengths | grep -q '^SCAN FAIL'; then echo "scan-shift-fails: caught"; else echo "scan-shift-fails: not caught"; exit 1; fi
