@@ -22,12 +22,12 @@ module csid_array #(
 
   wire  [8:0]           row_path [ROWS][COLUMNS+1];
   wire                  row_live_path [ROWS][COLUMNS+1];
-  wire  [LANE_BITS-1:0] column_shadow [COLUMNS];
+  wire  [LANE_BITS-1:0] column_sum [COLUMNS];
+  logic [LANE_BITS-1:0] finishing_sum;
   logic [COLUMNS-1:0]   operand_first;
   logic [COLUMNS-1:0]   operand_last;
   logic [COLUMNS-1:0]   accumulate_first;
   logic [COLUMNS-1:0]   accumulate_last;
-  logic [COLUMNS-1:0]   drain_select;
 
   // row operands, extended to 9 bits
   for (genvar r = 0; r < ROWS; r++) begin : g_row_entry
@@ -42,13 +42,11 @@ module csid_array #(
       operand_last <= '0;
       accumulate_first <= '0;
       accumulate_last <= '0;
-      drain_select <= '0;
     end else begin
       operand_first <= COLUMNS'({operand_first, step_valid & step_first});
       operand_last <= COLUMNS'({operand_last, step_valid & step_last});
       accumulate_first <= operand_first;
       accumulate_last <= operand_last;
-      drain_select <= accumulate_last;
     end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
@@ -110,19 +108,29 @@ module csid_array #(
         .tile_last      (accumulate_last[c]),
         .row_operand    (row_path[r][c+1]),
         .row_live       (row_live_path[r][c+1]),
-        .shadow         (column_shadow[c][ACC_WIDTH*r +: ACC_WIDTH])
+        .sum            (column_sum[c][ACC_WIDTH*r +: ACC_WIDTH])
       );
     end
   end
 
   // drain, one column a cycle
+  // The finishing column's sums go straight into one drain register, so the
+  // requantizer reads a register and no column multiplexer sits ahead of it.
   always_comb begin
-    drain_data = '0;
+    finishing_sum = '0;
     for (int c = 0; c < COLUMNS; c++)
-      drain_data = drain_data | ({LANE_BITS{drain_select[c]}} & column_shadow[c]);
+      finishing_sum = finishing_sum | ({LANE_BITS{accumulate_last[c]}} & column_sum[c]);
   end
 
-  assign drain_valid = |drain_select;
+  always_ff @(posedge clk)
+    if (|accumulate_last)
+      drain_data <= finishing_sum;
+
+  always_ff @(posedge clk)
+    if (rst)
+      drain_valid <= 1'b0;
+    else
+      drain_valid <= |accumulate_last;
 
   // the drain port carries one column a cycle, so tiles end at least COLUMNS cycles apart
   for (genvar gap = 1; gap < COLUMNS; gap++) begin : g_tile_spacing

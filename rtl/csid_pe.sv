@@ -10,7 +10,7 @@ module csid_pe (
   input  logic        tile_last,
   output logic [8:0]  row_operand,
   output logic        row_live,
-  output logic [23:0] shadow
+  output logic [23:0] sum
 );
 
   import csid_pkg::*;
@@ -18,7 +18,6 @@ module csid_pe (
   logic                            operand_clk;
   logic                            product_clk;
   logic                            accumulator_clk;
-  logic                            shadow_clk;
   logic                            product_live;
   logic signed [PRODUCT_WIDTH-1:0] product;
   logic signed [PRODUCT_WIDTH-1:0] addend;
@@ -84,15 +83,7 @@ module csid_pe (
   always_ff @(posedge accumulator_clk)
     accumulator <= saturated;
 
-  // drain copy
-  csid_clock_gate u_shadow_gate (
-    .clk         (clk),
-    .enable      (rst | tile_last),
-    .test_enable (scan_en),
-    .gated_clk   (shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk)
-    shadow <= saturated;
+  // the array takes the finishing column's sum into its drain register
+  assign sum = saturated;
 
 endmodule
