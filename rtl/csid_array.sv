@@ -24,9 +24,7 @@ module csid_array #(
   wire                  row_live_path [ROWS][COLUMNS+1];
   wire  [LANE_BITS-1:0] column_sum [COLUMNS];
   logic [LANE_BITS-1:0] finishing_sum;
-  logic [COLUMNS-1:0]   operand_first;
   logic [COLUMNS-1:0]   operand_last;
-  logic [COLUMNS-1:0]   accumulate_first;
   logic [COLUMNS-1:0]   accumulate_last;
 
   // row operands, extended to 9 bits
@@ -38,14 +36,10 @@ module csid_array #(
   // tile flags, one column a cycle
   always_ff @(posedge clk)
     if (rst) begin
-      operand_first <= '0;
       operand_last <= '0;
-      accumulate_first <= '0;
       accumulate_last <= '0;
     end else begin
-      operand_first <= COLUMNS'({operand_first, step_valid & step_first});
       operand_last <= COLUMNS'({operand_last, step_valid & step_last});
-      accumulate_first <= operand_first;
       accumulate_last <= operand_last;
     end
 
@@ -104,7 +98,6 @@ module csid_array #(
         .row_live_in    (row_live_path[r][c]),
         .column_operand (column_operand),
         .column_live    (column_live),
-        .tile_first     (accumulate_first[c]),
         .tile_last      (accumulate_last[c]),
         .row_operand    (row_path[r][c+1]),
         .row_live       (row_live_path[r][c+1]),

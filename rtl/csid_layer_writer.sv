@@ -167,6 +167,7 @@ module csid_layer_writer #(
 
   // drain set and the tile being drained
   logic [SCALE_WIDTH-1:0] drain_scales [ROWS];
+  logic [SCALE_WIDTH-1:0] lane_scales [ROWS];
   tile_record_t           draining;
   logic [COLUMNS-1:0]     columns_left;
   logic [7:0]             column_address;
@@ -191,6 +192,18 @@ module csid_layer_writer #(
     end
   end
 
+  // Each lane's scale sits in a register of its own, so no select or broadcast
+  // lies between these registers and the requantizer's multipliers.
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      for (int lane = 0; lane < ROWS; lane++)
+        lane_scales[lane] <= head.lane_scale ? next_scales[lane] : next_scales[0];
+    end else if (drain_valid & !draining.lane_scale) begin
+      for (int lane = 0; lane < ROWS; lane++)
+        lane_scales[lane] <= drain_scales[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       drain_column <= '0;
@@ -212,13 +225,8 @@ module csid_layer_writer #(
 
   always_comb begin
     for (int lane = 0; lane < ROWS; lane++) begin
-      if (draining.lane_scale) begin
-        requant_multiplier[MULTIPLIER_WIDTH*lane +: MULTIPLIER_WIDTH] = drain_scales[lane][MULTIPLIER_WIDTH-1:0];
-        requant_shift[SHIFT_WIDTH*lane +: SHIFT_WIDTH] = drain_scales[lane][SCALE_WIDTH-1:MULTIPLIER_WIDTH];
-      end else begin
-        requant_multiplier[MULTIPLIER_WIDTH*lane +: MULTIPLIER_WIDTH] = drain_scales[0][MULTIPLIER_WIDTH-1:0];
-        requant_shift[SHIFT_WIDTH*lane +: SHIFT_WIDTH] = drain_scales[0][SCALE_WIDTH-1:MULTIPLIER_WIDTH];
-      end
+      requant_multiplier[MULTIPLIER_WIDTH*lane +: MULTIPLIER_WIDTH] = lane_scales[lane][MULTIPLIER_WIDTH-1:0];
+      requant_shift[SHIFT_WIDTH*lane +: SHIFT_WIDTH] = lane_scales[lane][SCALE_WIDTH-1:MULTIPLIER_WIDTH];
     end
   end
 

@@ -6,7 +6,6 @@ module csid_pe (
   input  logic        row_live_in,
   input  logic [7:0]  column_operand,
   input  logic        column_live,
-  input  logic        tile_first,
   input  logic        tile_last,
   output logic [8:0]  row_operand,
   output logic        row_live,
@@ -22,7 +21,6 @@ module csid_pe (
   logic signed [PRODUCT_WIDTH-1:0] product;
   logic signed [PRODUCT_WIDTH-1:0] addend;
   logic signed [ACC_WIDTH-1:0]     accumulator;
-  logic signed [ACC_WIDTH-1:0]     base;
   logic signed [ACC_WIDTH:0]       total;
   logic signed [ACC_WIDTH-1:0]     saturated;
 
@@ -63,8 +61,7 @@ module csid_pe (
   // accumulate and saturate
   // a held product register carries a stale value, so it is masked unless live
   assign addend = product_live ? product : '0;
-  assign base = tile_first ? '0 : accumulator;
-  assign total = (ACC_WIDTH+1)'(base) + (ACC_WIDTH+1)'(addend);
+  assign total = (ACC_WIDTH+1)'(accumulator) + (ACC_WIDTH+1)'(addend);
 
   always_comb
     if (total[ACC_WIDTH] != total[ACC_WIDTH-1])
@@ -72,16 +69,20 @@ module csid_pe (
     else
       saturated = total[ACC_WIDTH-1:0];
 
-  // a tile that opens on a zero step must still clear the accumulator
+  // The accumulator is cleared as a tile's last sum leaves for the drain, so
+  // the next tile starts from zero with no tile flag ahead of the adder.
   csid_clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (rst | product_live | tile_first),
+    .enable      (rst | product_live | tile_last),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
   );
 
   always_ff @(posedge accumulator_clk)
-    accumulator <= saturated;
+    if (rst | tile_last)
+      accumulator <= '0;
+    else
+      accumulator <= saturated;
 
   // the array takes the finishing column's sum into its drain register
   assign sum = saturated;
