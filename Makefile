@@ -1,0 +1,4 @@
+.DEFAULT_GOAL := place
+
+include flow/flow.mk
+include sim.mk

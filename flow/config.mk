@@ -1,0 +1,51 @@
+export DESIGN_NAME = csid
+export PLATFORM = asap7
+export FLOW_DIR = $(CURDIR)/flow
+
+# sources
+DESIGN_JSON ?= design.json
+export VERILOG_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/sdc/csid_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# synthesis
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# corners and parasitics for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
+export TARGET_UTILIZATION = 0.54
+export MACRO_HALO = 5
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
+export SCAN_SYNC_FIRST_STAGES = *_sync.stage1*
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

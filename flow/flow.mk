@@ -1,0 +1,76 @@
+DESIGN_JSON ?= design.json
+FLOW_VARIANT ?= base
+FLOW_WORK ?= build/flow
+FLOW_CPUS ?= 0-7
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+RESULTS = $(FLOW_WORK)/results/asap7/csid/$(FLOW_VARIANT)
+REPORTS = $(FLOW_WORK)/reports/asap7/csid/$(FLOW_VARIANT)
+LOGS = $(FLOW_WORK)/logs/asap7/csid/$(FLOW_VARIANT)
+
+# the platform sets DONT_USE_CELLS itself, so the full list goes on the command line
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_JSON=$(DESIGN_JSON) \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place place-report cts route final gds early check-floorplan check-floorplan-fails bumps vt-mix flow-clean
+
+# The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
+# exceptions of every instance that is destroyed and created again.
+synth:
+	$(ORFS) synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	SDC_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_sdc.tcl RUN_LOG_NAME_STEM=1_4_check_sdc_func
+	SDC_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_sdc.tcl RUN_LOG_NAME_STEM=1_4_check_sdc_shift
+
+# ORFS would remake the synthesized database behind the scan swap, so the later stages run unconditionally
+floorplan: synth
+	$(ORFS) do-floorplan
+
+place: floorplan
+	$(ORFS) do-place
+	$(MAKE) place-report
+
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_7_report_placed
+
+cts: place
+	$(ORFS) do-cts
+
+route: cts
+	$(ORFS) do-route
+
+final: route
+	$(ORFS) do-finish
+
+gds: final
+
+early:
+	signoff run signoff/csid.toml --early $(RESULTS)/3_place.odb
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb \
+		--synth $(RESULTS)/1_synth.odb --chains $(RESULTS)/scan_chains.txt
+
+# the check must reject a rectangular die with misplaced pins and a lone macro
+check-floorplan-fails:
+	! openroad -python -exit scripts/check_floorplan.py tests/cases/floorplan_bad.def
+
+# the IR drop sources follow the outline, so they are written again from the floorplan whenever it changes
+bumps:
+	openroad -python -exit scripts/bump_sources.py $(RESULTS)/2_floorplan.odb signoff/csid_bumps.toml
+
+vt-mix:
+	$(PYTHON) scripts/vt_mix.py $(RESULTS)/1_2_yosys.v
+	$(PYTHON) scripts/vt_mix.py $(RESULTS)/3_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/asap7/csid/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/csid/$(FLOW_VARIANT) \
+		$(FLOW_WORK)/reports/asap7/csid/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/csid/$(FLOW_VARIANT)

@@ -1,0 +1,3 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+001_first_placement,place,-423.7,-280537.6,-13.2,,,21825,6753253
+002_prefix_adders,place,-199.3,-68571.1,-13.2,,,21358,73e723a
