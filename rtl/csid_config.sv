@@ -103,10 +103,27 @@ module csid_config (
   end
 
   // read ports
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     desc_data <= descriptors[128 * desc_index +: 128];
-    scale_data <= scales[21 * scale_index +: 21];
+
+  // The scale read takes two cycles: sixteen entries of a group are selected
+  // first, then the group, because the 288-entry select missed the cycle.
+  localparam int SCALE_GROUPS = (MAX_SCALES + 15) / 16;
+
+  logic [21*16*SCALE_GROUPS-1:0] scales_padded;
+  logic [21*SCALE_GROUPS-1:0]    group_data;
+  logic [4:0]                    group_index;
+
+  assign scales_padded = (21*16*SCALE_GROUPS)'(scales);
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < SCALE_GROUPS; group++)
+      group_data[21 * group +: 21] <= scales_padded[21 * (16 * group + 32'(scale_index[3:0])) +: 21];
+    group_index <= scale_index[8:4];
   end
+
+  always_ff @(posedge clk)
+    scale_data <= group_data[21 * group_index +: 21];
 
   assert property (@(posedge clk) disable iff (rst) ~((codebook_write | desc_write | scale_write) & ~load_active));
 

@@ -124,25 +124,31 @@ module csid_layer_writer #(
   logic                   next_ready;
   logic                   fetch_valid;
   logic [2:0]             fetch_slot;
+  logic                   lookup_valid;
+  logic [2:0]             lookup_slot;
   logic                   capture_valid;
   logic [2:0]             capture_slot;
   logic [2:0]             fetch_last;
   logic                   fetch_start;
 
   assign fetch_last = head.lane_scale ? 3'(ROWS - 1) : 3'(COLUMNS - 1);
-  assign fetch_start = (record_count != 3'd0) & ~next_ready & ~fetch_valid & ~capture_valid & ~copy;
+  assign fetch_start = (record_count != 3'd0) & ~next_ready & ~fetch_valid & ~lookup_valid & ~capture_valid & ~copy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
+      lookup_valid <= 1'b0;
       capture_valid <= 1'b0;
       next_ready <= 1'b0;
       scale_index <= 9'd0;
       fetch_slot <= 3'd0;
+      lookup_slot <= 3'd0;
       capture_slot <= 3'd0;
     end else begin
-      capture_valid <= fetch_valid;
-      capture_slot <= fetch_slot;
+      lookup_valid <= fetch_valid;
+      lookup_slot <= fetch_slot;
+      capture_valid <= lookup_valid;
+      capture_slot <= lookup_slot;
       if (fetch_start) begin
         fetch_valid <= 1'b1;
         fetch_slot <= 3'd0;

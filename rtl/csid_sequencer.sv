@@ -210,7 +210,7 @@ module csid_sequencer #(
   // the writer fetches a tile's scales after the previous tile's first drain and after its
   // record arrives, so tiles start tile_min apart and a record leads by lead_min on short K
   assign interlock = fmt_reading & (fmt_pair == ~source_pair);
-  assign tile_min = scale_by_row ? 4'(ROWS + 3) : 4'(COLUMNS + 3);
+  assign tile_min = scale_by_row ? 4'(ROWS + 4) : 4'(COLUMNS + 4);
   assign lead_ok = record_pushed ? record_age >= lead_min : lead_min == 4'd0;
   assign push = loaded & ~is_softmax & tile_start & ~record_pushed & tile_ready;
   assign tile_open = (record_pushed | push) & lead_ok & (tile_age >= tile_min);
@@ -310,7 +310,7 @@ module csid_sequencer #(
 
   always_ff @(posedge clk) begin
     if (load)
-      lead_min <= ({1'b0, next_reduction} + 9'd2 < 9'(fetch_length)) ? 4'(fetch_length - next_reduction[3:0] - 4'd2) : 4'd0;
+      lead_min <= ({1'b0, next_reduction} + 9'd1 < 9'(fetch_length)) ? 4'(fetch_length - next_reduction[3:0] - 4'd1) : 4'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -65,9 +65,13 @@ module csid_engine_tb #(
   logic [127:0] descriptors [MAX_LAYERS];
   logic [20:0]  scales [MAX_SCALES];
 
+  logic [20:0]  scale_lookup;
+
+  // the scale read takes two cycles, as in csid_config
   always_ff @(posedge clk) begin
     desc_data <= descriptors[desc_index];
-    scale_data <= scales[scale_index];
+    scale_lookup <= scales[scale_index];
+    scale_data <= scale_lookup;
   end
 
   // banks, driven by the testbench while the engine is idle

@@ -200,6 +200,7 @@ module csid_loader_tb;
     for (int entry = 0; entry < scales; entry++) begin
       scale_index = 9'(entry);
       @(negedge clk);
+      @(negedge clk);
       if (scale_data != model_scales[entry]) begin
         $display("FAIL scale %0d: %h, expected %h", entry, scale_data, model_scales[entry]);
         errors++;
