@@ -159,12 +159,16 @@ operand is delayed c cycles and broadcast to the eight PEs of the column, so
 all rows of a column finish a tile together, one cycle after the column to
 their left. A tile's first and last flags travel with the row operand.
 
-A PE holds an operand register, a product register and a 24-bit accumulator,
-with a shadow register for the drain. The multiply is registered. The
-accumulate and its saturation are a single-cycle loop, and on a tile's last
-step the accumulated sum is copied into the shadow register while the
-accumulator starts the next tile. A column's eight shadow registers drain as
-one word in the next cycle, so the drain port carries one column a cycle.
+A PE holds an operand register, a product register and a 24-bit accumulator.
+The multiply is registered. The accumulate and its saturation are a
+single-cycle loop. On a tile's last step the saturated sum of each PE of the
+column goes into the array's drain register (one 24-bit register for each
+row, shared by the columns), and the accumulator is cleared for the next
+tile, so no tile flag sits ahead of the adder. Columns finish one cycle apart,
+so the drain register takes one column a cycle and the requantizer reads it
+with no multiplexer between. The plan's shadow register in every PE was
+replaced by this drain register after placement showed the column
+multiplexer in front of the requantizer as the block's worst path.
 
 A zero flag and a bubble move as a flag alone. The operand's data register
 keeps its old value, and the product and accumulator registers are not
@@ -178,7 +182,10 @@ The requantizer has eight lanes and three stages: a 24 x 16 multiply in two
 stages, then shift, rounding and saturation. A tile's scales are read into a
 set of registers during the tile and copied to the drain set when its first
 column drains: one scale per column, or one per lane when the layer selects
-scales by row. The writer turns each requantized word into one bank write, or
+scales by row. Each lane's multiplier and shift come from a register of that
+lane. The scale table is read in two cycles, sixteen entries of a group and
+then the group, so a tile takes at least COLUMNS + 4 cycles, or 12 when its
+scales follow the row. The writer turns each requantized word into one bank write, or
 two writes in one cycle for int16 results.
 
 Softmax
@@ -200,7 +207,7 @@ Layer turnaround
 An output reaches its first use as an operand through these stages:
 
 == ====================================================================
-1  shadow register (last accumulate of the tile)
+1  drain register (last accumulate of the tile)
 2  requantizer, multiply low half
 3  requantizer, multiply sum
 4  requantizer, round and saturate
@@ -214,7 +221,7 @@ An output reaches its first use as an operand through these stages:
 
 The testbench checks with an assertion that at every layer boundary the next
 layer's first operand enters the array at most 10 cycles after the previous
-layer's last shadow copy.
+layer's last drain capture.
 
 Memories
 --------

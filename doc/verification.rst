@@ -187,7 +187,7 @@ Assertion               Module           Property
 ======================= ================ =====================================================
 layer_turnaround        csid_engine      At every product layer boundary, the next layer's
                                          first operand enters the array at most 10 cycles
-                                         after the previous layer's last shadow copy.
+                                         after the previous layer's last drain capture.
 softmax_turnaround      csid_engine      The same bound from a layer's last write to the first
                                          read of a softmax layer.
 one_request_per_bank    csid_engine      No activation bank gets more than one request (read,

@@ -313,7 +313,7 @@ module csid_engine #(
   end
 
   // layer turnaround
-  // counted from the last shadow copy of a product layer or the last write of a softmax layer,
+  // counted from the last drain capture of a product layer or the last write of a softmax layer,
   // and a product layer's operand enters the array 5 cycles after its first read. a last tile
   // that ends in padded columns lets the next layer start before the last drain, so that case
   // and layers held by the formatter are not checked.
