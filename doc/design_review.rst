@@ -197,3 +197,52 @@ Second set of cases
        the port and lets accepted reports finish. Model frames still load.
      - ``test=ring``
      - pass
+
+Changes after synthesis and placement
+-------------------------------------
+
+These changes to the plan were worked through the same way: the case that
+failed, and what covers the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - C1
+     - The softmax unit with eight full lanes synthesized to about 23,000
+       cells against an estimate of 6,000, for a layer that takes about 2%
+       of a report's cycles.
+     - minor
+     - Eight query lanes keep the maxima and sums, and two exponent units,
+       normalizers and dividers are shared over them. The reference shape
+       takes 427 cycles instead of 138.
+     - softmax unit runs against the model; ``test=workload`` report cycles
+       against the bound
+     - pass, 7,404 cycles against 10,666
+   * - C2
+     - The column multiplexer of the per-PE shadow registers sat in front of
+       the requantizer's first multiply stage, the worst placed path at
+       -424 ps; the tile-first clear sat ahead of the accumulator's adder.
+     - serious
+     - One drain register per row takes the finishing column's sum in the
+       cycle the shadow copy used to take, and the accumulator is cleared as
+       the last sum leaves. The drain timing at the array's port and the
+       turnaround are unchanged.
+     - array unit runs at 3 to 6 columns; the turnaround assertion over
+       every bench run; placed timing
+     - pass in simulation; placed timing in the run records
+   * - C3
+     - The 288-entry scale select missed the cycle by 114 ps after
+       placement.
+     - minor
+     - The scale table is read in two cycles. The writer waits one more
+       cycle, and tiles start at least one cycle further apart, which the
+       reference network never reaches.
+     - engine unit runs; the mixed case's layers with K of 1, 2 and 4
+     - pass
