@@ -300,3 +300,28 @@ by placement after the flops are swapped to scan flops. ``test_mode`` bypasses
 the reset synchronizers and holds the SRAM enables low, and ``scan_en`` drives
 the test enables of the clock gates. In the ``shift`` mode both clocks run at
 10 ns.
+
+Floorplan
+---------
+
+The die is an L: a 1.6:1 rectangle with its northeast quarter removed, drawn
+as a rectilinear die and core. Its size is computed by the floorplan script
+from the synthesized netlist, with every flop counted as its scan flop, and
+the eight macros, at 54% utilization over the L's core. The first placed
+netlist (14,324 um2 of cells and 5,618 um2 of macros) gives a die of
+288.684 x 180.360 um with a 2.16 um core margin. The outline is fixed at RTL
+freeze and is not frozen yet.
+
+The eight banks wrap the notch corner in two arms. The activation banks stand
+in a row along the south edge of the northwest quarter with their east end at
+the notch, and the weight banks in a row along the top of the southeast
+quarter, just under the notch, with their west end at the corner. In each arm
+the banks form two pairs, the left bank of a pair mirrored, so that the pin
+edges of a pair face a shared 24.5 um channel where their input and read
+registers sit. Halos keep 5 um of rows clear around each macro.
+
+The report and model ports lie on the west edge (reports above the
+activation arm, the model below it), the eigenvector port on the notch's two
+inner edges, and the clocks, resets, ring and scan ports on the south edge.
+The grid has M1 and M2 rails, M5, M6 and M7 straps, and the chip grid's M8 and
+M9 straps, fed at the bump pads described in the integration notes.
