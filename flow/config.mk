@@ -46,6 +46,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export SCAN_SYNC_FIRST_STAGES = *_sync.stage1*
 
+# clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export MACRO_CLOCK_LEAD = 70
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -20,7 +20,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts route final gds early check-floorplan check-floorplan-fails bumps vt-mix flow-clean
+.PHONY: synth floorplan place place-report cts cts-report route final gds early check-floorplan check-floorplan-fails bumps vt-mix flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -43,6 +43,10 @@ place-report:
 
 cts: place
 	$(ORFS) do-cts
+	$(MAKE) cts-report
+
+cts-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_cts.tcl RUN_LOG_NAME_STEM=4_2_report_cts
 
 route: cts
 	$(ORFS) do-route

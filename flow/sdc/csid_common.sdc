@@ -38,6 +38,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# resets, with no input delay, which only gives their paths a start clock
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+# The resets get a start clock only, for their set_max_delay bounds. It is the bare clock, because a
+# reference pin on the tree would add its latency to a bound that ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]

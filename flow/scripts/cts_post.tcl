@@ -1,0 +1,73 @@
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# sram clock taps
+# Each macro clock pin joins the tree buffer net nearest to it whose arrival at the slow corner
+# lies MACRO_CLOCK_LEAD ahead of the register mean, to give the macro inputs their 50 ps of hold.
+set block [ord::get_db_block]
+set lead $::env(MACRO_CLOCK_LEAD)
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $lead}]
+
+set tree_nets {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || ![$load isInputSignal]} continue
+    set output [$inst findITerm Y]
+    set next [$output getNet]
+    if {$next eq "NULL"} continue
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise 1]
+    if {[dict exists $arrival clk slow]} {
+      lappend tree_nets [list $next [$inst getLocation] [expr {[dict get $arrival clk slow] * 1e12}]]
+    }
+    lappend pending $next
+  }
+}
+puts "cts: [llength $tree_nets] buffer nets in the clk tree, register mean [format %.1f $register_mean] ps, macro target [format %.1f $target] ps"
+
+foreach entry $::macro_clock_pins {
+  lassign $entry name root
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  set best_cost 1e9
+  foreach candidate $tree_nets {
+    lassign $candidate net location arrival
+    set distance [expr {(abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+    # one picosecond of arrival error weighs as much as two microns of wire
+    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
+  }
+  if {![llength $best]} {
+    error "cts: no tree net found for $name/clk"
+  }
+  lassign $best net arrival distance
+  $pin connect $net
+  puts [format "cts: %s/clk on %s, driver at %.1f ps, %.1f um away" $name [$net getName] $arrival $distance]
+}
+
+estimate_parasitics -placement
+
+# constraints against the built tree
+# at_mean_arrival now gives every port budget a reference pin on the tree.
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# repair, setup at the slow corner and hold at the fast one
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/scripts/report_clock.tcl

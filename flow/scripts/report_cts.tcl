@@ -1,0 +1,8 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/scripts/report_clock.tcl
