@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG ?= signoff/csid.toml
 
-.PHONY: cases model-test unit bench mutants coverage xcheck ci
+.PHONY: cases model-test unit bench mutants coverage xcheck xcheck-fails ci
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -45,3 +45,11 @@ scan-shift-fails: scan-shift
 	awk '!/^0 0 / || done++' $(SCAN_CHAINS) > build/scan_bad/chains.txt
 	lengths=$$(awk '!/^#/ {count[$$1]++} END {for (chain = 0; chain < 9; chain++) printf "+length%d=%d ", chain, count[chain]}' build/scan_bad/chains.txt); \
 	if build/scan/obj/Vcsid_scan_tb $$lengths | grep -q '^SCAN FAIL'; then echo "scan-shift-fails: caught"; else echo "scan-shift-fails: not caught"; exit 1; fi
+
+# a skid buffer whose valid keeps its state through reset must fail the check
+xcheck-fails:
+	mkdir -p build/xcheck_bad
+	sed 's/^      out_valid <= 1.b0;/      out_valid <= out_valid;/' rtl/csid_skid.sv > build/xcheck_bad/csid_skid.sv
+	grep -q 'out_valid <= out_valid;' build/xcheck_bad/csid_skid.sv
+	files=$$($(PYTHON) -c 'import json; print(" ".join(f.replace("rtl/csid_skid.sv", "build/xcheck_bad/csid_skid.sv") for f in json.load(open("design.json"))["files"]))'); \
+	if scripts/xcheck.sh build/xcheck_bad "$$files"; then echo "xcheck-fails: not caught"; exit 1; else echo "xcheck-fails: caught"; fi

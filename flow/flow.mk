@@ -20,15 +20,24 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts cts-report route final gds early check-floorplan check-floorplan-fails bumps vt-mix flow-clean
+.PHONY: synth floorplan place place-report cts cts-report route final gds views early check-floorplan check-floorplan-fails bumps vt-mix flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
+# ORFS remakes synthesis only when a source file is newer, so the content of every
+# input, settings included, is hashed and a change clears the old results
+SYNTH_INPUTS = $(DESIGN_JSON) $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)) \
+	flow/config.mk flow/flow.mk flow/scripts/synth.tcl flow/scripts/scan_swap.tcl $(wildcard flow/sdc/*.sdc)
+
 synth:
+	mkdir -p $(RESULTS)
+	cat $(SYNTH_INPUTS) | sha1sum > $(RESULTS)/synth_inputs.new
+	cmp -s $(RESULTS)/synth_inputs.new $(RESULTS)/synth_inputs.sha1 || rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
 	$(ORFS) synth
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
 	SDC_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_sdc.tcl RUN_LOG_NAME_STEM=1_4_check_sdc_func
 	SDC_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_sdc.tcl RUN_LOG_NAME_STEM=1_4_check_sdc_shift
+	mv $(RESULTS)/synth_inputs.new $(RESULTS)/synth_inputs.sha1
 
 # ORFS would remake the synthesized database behind the scan swap, so the later stages run unconditionally
 floorplan: synth
@@ -56,6 +65,15 @@ final: route
 
 gds: final
 
+# hand-off views: GDS, netlist, SPEF and SDC come from the final stage; LEF and Liberty
+# are written here, one corner a session, since with both corners loaded the fast view
+# takes the slow clock-to-output
+views:
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	ls -l $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+		$(RESULTS)/csid.lef $(RESULTS)/csid_slow.lib $(RESULTS)/csid_fast.lib
+
 early:
 	signoff run signoff/csid.toml --early $(RESULTS)/3_place.odb
 
@@ -78,3 +96,7 @@ vt-mix:
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/csid/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/csid/$(FLOW_VARIANT) \
 		$(FLOW_WORK)/reports/asap7/csid/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/csid/$(FLOW_VARIANT)
+
+# one stage alone, restarted from the saved database of the stage before it
+stage-%:
+	$(ORFS) do-$*

@@ -69,5 +69,3 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-source $::env(FLOW_DIR)/scripts/report_clock.tcl

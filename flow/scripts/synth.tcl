@@ -12,6 +12,10 @@ if {$::env(SYNTH_HIERARCHICAL)} {
   keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
   synth -flatten -run coarse:fine {*}$synth_args
 } else {
+  # The PE and the requantizer and softmax lanes are mapped one module at a time and flattened
+  # afterwards. On the flat netlist ABC relaxes every path to the depth of the deepest one, and
+  # the accumulate loop's adders came out as ripple carries.
+  setattr -mod -set keep_hierarchy 1 csid_pe csid_requant_lane *csid_softmax_lane*
   synth -flatten -run :fine {*}$synth_args
 }
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
@@ -39,6 +43,8 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 abc {*}$abc_args
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
