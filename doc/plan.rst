@@ -307,10 +307,19 @@ Floorplan
 The die is an L: a 1.6:1 rectangle with its northeast quarter removed, drawn
 as a rectilinear die and core. Its size is computed by the floorplan script
 from the synthesized netlist, with every flop counted as its scan flop, and
-the eight macros, at 54% utilization over the L's core. The first placed
-netlist (14,324 um2 of cells and 5,618 um2 of macros) gives a die of
-288.684 x 180.360 um with a 2.16 um core margin. The outline is fixed at RTL
-freeze and is not frozen yet.
+the eight macros, at 54% utilization over the L's core, with a 2.16 um core
+margin. The outline was fixed at RTL freeze from the netlist of that commit
+(14,394 um2 of cells and 5,618 um2 of macros):
+
+================= ===========================
+Die               289.440 x 180.900 um
+Notch             144.720 x 90.450 um, northeast
+Core margin       2.16 um
+Core area         37,257 um2 (53.7% utilized)
+================= ===========================
+
+From the freeze on, the floorplan script takes this height and no longer
+sizes the die from the netlist.
 
 The eight banks wrap the notch corner in two arms. The activation banks stand
 in a row along the south edge of the northwest quarter with their east end at
@@ -325,3 +334,13 @@ activation arm, the model below it), the eigenvector port on the notch's two
 inner edges, and the clocks, resets, ring and scan ports on the south edge.
 The grid has M1 and M2 rails, M5, M6 and M7 straps, and the chip grid's M8 and
 M9 straps, fed at the bump pads described in the integration notes.
+
+RTL freeze
+----------
+
+The RTL is frozen. ``rtl/`` is as it stood at commit 16a669a, and the outline
+above is fixed with it. A later change to the function is made as an ECO: a
+script on the frozen database, with any RTL or test change kept as a patch in
+``eco/``, under its own sign-off configuration with the same limits. Timing
+closure goes on in the floorplan, the clock tree and the repair scripts,
+which do not change the function.

@@ -217,6 +217,23 @@ see either under the specified clocks:
 The scale table's last entries and the writer's scale fetch for short tiles
 were first reached by no case. The mixed case's model was extended for them.
 
+Netlist and reset checks
+------------------------
+
+Two simulations of the project's own cover what the sign-off command does
+not. ``make xcheck`` converts the RTL to plain Verilog and runs it in Icarus
+with four-state values from an unknown start. After ``rst_n`` and
+``ring_rst_n`` have been held for their minimum lengths, no control output
+(``rpt_ready``, ``wld_ready``, ``eig_valid``, ``ring_out_valid``) may be
+unknown. ``make xcheck-fails`` runs the same check on a copy of the skid
+buffer whose valid keeps its state through reset, and passes only when the
+check reports the unknown ``eig_valid``.
+
+``make scan-shift`` shifts a pattern through each of the nine chains of a
+placed or routed database, simulated in Verilator from the kit's cell
+models, and ``make scan-shift-fails`` passes only when a chain list with one
+flop left out is caught.
+
 Running
 -------
 

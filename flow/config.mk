@@ -38,6 +38,8 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
 export TARGET_UTILIZATION = 0.54
+# die 289.440 x 180.900 um with a 144.720 x 90.450 um notch, from 54% at RTL freeze
+export FROZEN_DIE_HEIGHT = 180.900
 export MACRO_HALO = 5
 
 # placement

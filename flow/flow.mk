@@ -20,7 +20,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts cts-report route final gds views early check-floorplan check-floorplan-fails bumps vt-mix flow-clean
+.PHONY: synth floorplan place place-report cts cts-report route final gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -96,6 +96,14 @@ vt-mix:
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/csid/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/csid/$(FLOW_VARIANT) \
 		$(FLOW_WORK)/reports/asap7/csid/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/csid/$(FLOW_VARIANT)
+
+# the whole level from a clean checkout to GDS and the views, then the sign-off command and the
+# project's own checks on the final database
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) scan-shift-fails PLACED_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) xcheck xcheck-fails check-floorplan check-floorplan-fails
+	$(PYTHON) scripts/vt_mix.py $(RESULTS)/6_final.odb
 
 # one stage alone, restarted from the saved database of the stage before it
 stage-%:

@@ -4,3 +4,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 003_rtl_path_fixes,place,-91.0,-3101.9,-13.4,,,20708,072bc56
 004_clock_tree,place,-119.3,-4726.5,-13.0,,,20952,edc043c
 004_clock_tree,cts,-148.3,-6074.1,-91.5,,,,edc043c
+005_carry_select_flat,place,-159.4,-6118.2,-13.4,,,20831,uncommitted
+005_fence_0.55,place,-809.3,-262155.5,-13.3,,,21064,uncommitted
+005_fence_0.50,place,-585.3,-142229.8,-13.1,,,20970,uncommitted
+005_carry_select_per_module,place,-277.7,-5666.5,-13.1,,,20868,uncommitted
+005_per_module_mapping,place,-141.4,-7420.2,-13.3,,,21090,4c49cc5

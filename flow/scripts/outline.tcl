@@ -50,6 +50,11 @@ set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set height_exact [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set height [expr {ceil($height_exact / (2 * $row_height)) * 2 * $row_height}]
+
+# the outline was fixed at RTL freeze, so a later netlist only changes the utilization
+if {[info exists ::env(FROZEN_DIE_HEIGHT)] && $::env(FROZEN_DIE_HEIGHT) ne ""} {
+  set height $::env(FROZEN_DIE_HEIGHT)
+}
 set width [expr {ceil($aspect * $height / (2 * $site_width)) * 2 * $site_width}]
 set half_width [expr {$width / 2}]
 set half_height [expr {$height / 2}]

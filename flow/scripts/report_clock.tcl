@@ -64,6 +64,12 @@ dict for {clock corners} $register_latency {
 }
 
 # macro clock pins against the register mean
+proc worst_path_slack {paths name} {
+  if {![llength $paths]} {
+    error "cts report: no timed path at $name"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 foreach macro [[ord::get_db_block] getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set name [$macro getName]
@@ -75,12 +81,12 @@ foreach macro [[ord::get_db_block] getInsts] {
     set time [expr {[dict get $arrival clk $corner] * 1e12}]
     append line [format ", %s %.1f ps (%+.1f)" $corner $time [expr {$time - [dict get $register_mean clk $corner]}]]
   }
+  # OpenSTA frees the paths of one search at the next, so each slack is read at once
   set inputs [get_pins [list $name/ce_in $name/we_in $name/addr_in* $name/wd_in*]]
-  set hold [lindex [find_timing_paths -path_delay min -corner fast -to $inputs] 0]
-  set setup [lindex [find_timing_paths -path_delay max -corner slow -to $inputs] 0]
-  set read [lindex [find_timing_paths -path_delay max -corner slow -from $inst] 0]
-  append line [format ", input hold %.1f ps at fast, input setup %.1f ps and read %.1f ps at slow" \
-    [get_property $hold slack] [get_property $setup slack] [get_property $read slack]]
+  set hold [worst_path_slack [find_timing_paths -path_delay min -corner fast -to $inputs -group_path_count 100 -sort_by_slack] $name]
+  set setup [worst_path_slack [find_timing_paths -path_delay max -corner slow -to $inputs -group_path_count 100 -sort_by_slack] $name]
+  set read [worst_path_slack [find_timing_paths -path_delay max -corner slow -from $inst -group_path_count 100 -sort_by_slack] $name]
+  append line [format ", input hold %.1f ps at fast, input setup %.1f ps and read %.1f ps at slow" $hold $setup $read]
   note $report $line
 }
 

@@ -1,0 +1,67 @@
+006 First full pass: clock tree, routing, GDS and the full sign-off run
+=====================================================================
+
+The netlist and placement of run 005 (commit 4c49cc5, per-module mapping,
+placed setup -141.4 ps) were taken through the clock tree, global and
+detailed routing and the final stage with ``make stage-cts``, ``stage-route``
+and ``stage-finish`` (8 threads on CPUs 0 to 7), and the clock report was
+written by ``make cts-report``. Timing was far from met when routing started.
+The pass was run to obtain the first GDS and the first full sign-off run, as
+the plan of work asks, and not as a candidate for sign-off.
+
+Clock tree
+----------
+
+The tree builder put the 508 clock gates on one tree and the 1,217 ungated
+registers on a second one behind ten delay buffers::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 508 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 1217 sinks.
+    cts: 399 buffer nets in the clk tree, register mean 407.2 ps, macro target 337.2 ps
+
+Setup repair after the tree took 28 minutes for the whole stage and left the
+drain path::
+
+    [INFO RSZ-0094] Found 556 endpoints with setup violations.
+        final |  77 | 3590 | 723 | 42 | 532 | +0.4% | -164.102 | -10963.0 | ... | u_engine.u_array.drain_data\[92\]$_DFFE_PP_/D
+
+Hold repair at the fast corner found 10,140 endpoints under the 10 ps margin
+and inserted 11,370 buffers (+3.8% area), one for each endpoint, without
+reaching the worst::
+
+        0 |  0 |     0 | 0 | +0.0% | -127.326 | -82740.992 | u_wbank1.read_done$_DFF_P_/SI
+    final |  0 | 11370 | 0 | +3.8% | -106.475 | -37348.047 | u_wbank1.read_done$_DFF_P_/SI
+
+``make cts-report`` on the saved database::
+
+    cts: clk at slow, 16071 registers, insertion 350.1 to 482.5 ps, mean 407.8 ps, skew 132.3 ps
+    cts: clk at fast, 16071 registers, insertion 210.3 to 323.7 ps, mean 245.5 ps, skew 113.4 ps
+    cts: ring_clk at slow, 324 registers, insertion 181.0 to 204.1 ps, mean 199.6 ps, skew 23.1 ps
+    cts: clk at slow, 226 port registers, 373.0 to 473.0 ps, at most 65.2 ps from the mean
+    cts: clk at fast, 226 port registers, 226.0 to 317.3 ps, at most 71.7 ps from the mean
+
+The worst hold paths run from a scan flop's output straight into the scan
+input of a flop that is clocked 130 ps later at the fast corner. The late
+flops hang on ``clkbuf_leaf_40_clk_regs``, a leaf of the register tree that
+adds 123 ps behind an 11-load, 64 fF net from ``clkbuf_3_7_0_clk_regs``.
+The repair adds one 12 ps buffer to each failing endpoint in a single pass,
+so these endpoints keep most of their miss. The macro clock pins came 16 to
+43 ps ahead of the register mean at the slow corner rather than 70 ps, since
+the taps were chosen by the driver's arrival and not the pin's, and two
+banks miss their input hold at the fast corner (down to -52.2 ps at
+``u_wbank0``).
+
+Three settings of the tree builder were compared on the placement of run
+005 before this run (tree only, no repair). The default, ``-balance_levels``
+and clusters of at most 10 sinks within 25 um all gave the same register
+insertion (395 to 512 ps at the slow corner, 5% to 95% between 426 and
+478 ps), so the spread lies in the two-tree structure and not in the
+clustering.
+
+Routing
+-------
+
+Global routing had no overflow (M2 42%, M3 35%, M4 28% used)::
+
+    [INFO GRT-0018] Total wirelength: 867034 um
+    [INFO GRT-0014] Routed nets: 117696
