@@ -43,7 +43,10 @@ export FROZEN_DIE_HEIGHT = 180.900
 export MACRO_HALO = 5
 
 # placement
-export PLACE_DENSITY = 0.62
+# Global routing of the first full pass used under a quarter of the tracks (run 006), so the placer packs
+# cells to 88% where it wants them. The drain path's wire shrinks with it (run 007): placed setup -141.4 ps
+# at 0.62, -89.6 at 0.75, -67.5 at 0.80, -45.8 at 0.85, -44.2 at 0.88 and -49.7 at 0.90.
+export PLACE_DENSITY = 0.88
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export SCAN_SYNC_FIRST_STAGES = *_sync.stage1*
@@ -57,5 +60,9 @@ export MACRO_CLOCK_LEAD = 70
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+# Repair after global routing runs one incremental route for each endpoint, and on this block its hold
+# pass went at 50 endpoints a minute over 4,514 endpoints. Setup and hold are repaired after the tree
+# and, at the end, by an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

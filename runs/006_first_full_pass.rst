@@ -65,3 +65,62 @@ Global routing had no overflow (M2 42%, M3 35%, M4 28% used)::
 
     [INFO GRT-0018] Total wirelength: 867034 um
     [INFO GRT-0014] Routed nets: 117696
+
+The flow's repair on global-route parasitics ran next. Setup repair took
+about 40 minutes and did not move the drain path (-193.1 ps, TNS from -22.2
+to -13.9 ns). Hold repair then found 4,514 endpoints and worked through them
+at about 50 a minute, each with an incremental route::
+
+    [INFO RSZ-0046] Found 4514 endpoints with hold violations.
+          490 |  0 | 1435 | 0 | +0.5% | -79.322 | -25809.236 | u_wbank1.read_done$_DFF_P_/SI
+
+The stage was stopped there, and the route stage was started again from the
+tree's database with that repair skipped (``SKIP_INCREMENTAL_REPAIR = 1``),
+so that the pass reached GDS in this session. The repair after the tree and
+an ECO on the routed database are left to mend timing.
+
+Tree settings for the next pass
+-------------------------------
+
+Later, while this run was routing, the tree alone (no repair) was built on
+the same placement with other buffer spacings, one thread each, and the
+register insertion and the worst hold before repair were read:
+
+===================================================  =============  =============  ===========  ===========
+Tree builder arguments added                         slow, ps       fast, ps       hold, ps     setup, ps
+===================================================  =============  =============  ===========  ===========
+none (this run)                                      358 to 474     215 to 317     -99.1        -230.8
+``-distance_between_buffers 40``                     355 to 462     213 to 304     -84.6        -215.2
+the same, clusters of 15 within 30 um                352 to 459     213 to 304     -83.8        -215.2
+``-distance_between_buffers 50``, branching 25       471 to 549     284 to 346     -71.1        -230.6
+``-distance_between_buffers 60``, branching 30       455 to 540     274 to 340     -69.5        -228.9
+``-distance_between_buffers 80``, branching 40       423 to 503     256 to 321     -74.3        -209.3
+``-no_insertion_delay``                              230 to 433     139 to 271     -105.4       -147.9
+the 60/30 spacing with ``-no_insertion_delay``       291 to 527     175 to 322     -139.5       -200.4
+``-macro_clustering_size 10``, diameter 30           347 to 465     209 to 308     -101.4       -247.0
+===================================================  =============  =============  ===========  ===========
+
+Buffers every 80 um with branch buffers at 40 um narrow the spread at the
+registers from 116 to 80 ps and cut the worst hold miss before repair by a
+quarter, for 50 ps more insertion. They were not applied to this pass. The
+setup figure of ``-no_insertion_delay`` comes from useful skew at the drain
+register, and its hold is worse.
+
+Detailed routing, first attempt
+-------------------------------
+
+The first detailed route stopped after 11 minutes (30 GB peak)::
+
+    [WARNING DRT-0421] Term clk has no pins on routing grid
+    [WARNING DRT-0422] No routing tracks pass through the center of Term eig_data[11].
+    [ERROR DRT-0255] Maze Route cannot find path of net wld_valid in worker of routeBox ( 0 0 ) ( 3990 3990 ).
+
+``place_pin`` had kept the locations that the pin script computed, so the
+pins sat between tracks, and each straddled its die edge by half its length
+(``wld_valid`` on M4 at y 2.791 to 2.815 um and x -0.042 to 0.042 um, with
+M4 tracks at 0.012 + 0.048 k um). ``flow/scripts/pins_on_tracks.tcl`` now
+moves every pin onto the nearest track of its layer and inside the die, and
+the pin script sources it. The same script was run on the tree's database
+(243 pin shapes moved, none by more than 0.042 um across its track or 0.042
+um inward), and the route stage was started again from it. A rebuild from
+the floorplan places the pins there from the start.

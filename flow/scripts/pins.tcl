@@ -70,3 +70,5 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "pins: no place for [join $unplaced]"
 }
+
+source $::env(FLOW_DIR)/scripts/pins_on_tracks.tcl
