@@ -53,6 +53,10 @@ export SCAN_SYNC_FIRST_STAGES = *_sync.stage1*
 
 # clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Buffers every 80 um and at branch points 40 um apart narrowed the register insertion from 116 to 80 ps
+# and the worst hold miss before repair from -99 to -74 ps in a trial of the tree alone (run 006).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 80 \
+	-branching_point_buffers_distance 40 -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl

@@ -124,3 +124,25 @@ the pin script sources it. The same script was run on the tree's database
 (243 pin shapes moved, none by more than 0.042 um across its track or 0.042
 um inward), and the route stage was started again from it. A rebuild from
 the floorplan places the pins there from the start.
+
+Detailed routing, second attempt
+--------------------------------
+
+With the pins on their tracks, detailed routing ran and was converging
+slowly. Its first pass ended with about 38,000 violations, and after 45
+minutes the second pass stood at 28,687 with 37 GB in use::
+
+    Completing 50% with 28687 violations.
+    elapsed time = 00:22:05, memory = 36930.63 (MB).
+
+It was stopped there. The routing could not have reached GDS and a full
+sign-off run within the session, and the placement it routed had been
+replaced by the denser one of run 007, so routing, fill, GDS, the hand-off
+views and the full sign-off run were not obtained in this pass.
+
+Not done
+--------
+
+No routed database, GDS, views or full sign-off run came out of this pass,
+so ``runs/signoff.csv`` is not recorded. The clock report and the tree
+settings above are the results that carry over.

@@ -9,6 +9,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 005_fence_0.50,place,-585.3,-142229.8,-13.1,,,20970,uncommitted
 005_carry_select_per_module,place,-277.7,-5666.5,-13.1,,,20868,uncommitted
 005_per_module_mapping,place,-141.4,-7420.2,-13.3,,,21090,4c49cc5
+006_first_full_pass,cts,-164.2,-10455.5,-103.5,,,,4c49cc5
+006_first_full_pass,grt,-193.1,-22221.7,,0,,,d1874fd
 007_density_0.62_net_weights,place,-141.4,-7420.2,-13.3,,,21090,d1874fd
 007_density_0.75,place,-89.6,-3796.5,-13.2,,,20999,d1874fd
 007_density_0.80,place,-67.5,-1992.8,-13.0,,,20899,d1874fd
