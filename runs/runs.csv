@@ -16,3 +16,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 007_density_0.80,place,-67.5,-1992.8,-13.0,,,20899,d1874fd
 007_density_0.85,place,-40.2,-1493.7,-13.0,,,20903,d1874fd
 007_make_place_0.88,place,-44.2,-937.8,-13.3,,,20896,cd59f9b
+008_tree_dense_placement,cts,-85.7,-6209.3,-64.7,,,,b83f529
