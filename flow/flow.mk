@@ -20,7 +20,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts cts-closure cts-report route eco final gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place place-report cts cts-closure cts-report route eco eco-route final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -70,10 +70,17 @@ route: cts
 # setup and hold repair on the routed database, whose result the later stages take as the route's
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(MAKE) eco-route
+
+eco-route:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	cp $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 final: route
+	$(MAKE) finish
+
+finish:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 

@@ -56,26 +56,7 @@ foreach name [dict keys $nets] {
 }
 puts "eco: $changed cells changed, wires of $destroyed nets removed"
 global_route -end_incremental
+report_slack "repaired, with the changed nets unextracted"
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -verbose 1 {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-extract_routed 5_4_eco
-report_slack "after the eco"
-report_checks -corner slow -path_delay max -group_path_count 10 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_hold.rpt
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# detailed routing runs in a session of its own, since the router alone takes up to 40 GB here
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb

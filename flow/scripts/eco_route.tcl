@@ -1,0 +1,21 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_edit.odb 5_1_grt.sdc
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -verbose 1 {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_route_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
