@@ -19,3 +19,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 008_tree_dense_placement,cts,-85.7,-6209.3,-64.7,,,,b83f529
 009_closure_stage,cts,-66.1,-195.8,-2.0,,,,984489d
 009_closure_stage,grt,-150.6,-8489.3,,0,,,984489d
+010_first_route_signoff,route,,,,0,14849,,984489d
+010_first_route_signoff,final,-125.2,-9155.1,-56.3,,12893,,bf45ce2
