@@ -28,6 +28,28 @@ The remaining violations after the second pass, by layer::
     Short                0    737     34    461     12    356      4     44      1     10      1      1
     eolKeepOut           0   3528      0   1074      0   1625      0    168      0     48      0      3
 
+.. image:: 010_routed.png
+   :width: 480
+   :alt: routed layout of run 010, M1 to M5
+
+The picture (``scripts/gds_picture.py`` on the final GDS, M1 to M5 only)
+shows the logic packed into the lower left two thirds of the L by the
+placement density of 0.88, with the rest of the core nearly empty. The
+violations follow the packing. Counted over 10 um bins of the routed
+database (before fill), bins below 60% cell area carry about 20 violations
+each and bins of 90% and more about 120, and those 78 bins hold 63% of all
+violations:
+
+============== ====== ====================
+cell area      bins   violations per bin
+============== ====== ====================
+50 to 60%      15     20.2
+60 to 70%      17     37.1
+70 to 80%      41     56.1
+80 to 90%      37     41.9
+90 to 100%     78     121.3
+============== ====== ====================
+
 The router's time and memory are set by the block's size: 115,000 cells
 before fill, 1.39 million vias, and 2.6 million M1 and 3.1 million V1
 shapes in its region query. A pass over the whole die takes about an hour, so

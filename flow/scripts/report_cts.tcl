@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(FLOW_DIR)/scripts/local_density.tcl
+report_local_density cts
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set ::clock_tree_built 1

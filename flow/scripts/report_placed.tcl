@@ -12,6 +12,8 @@ puts "placed: hold WNS [format %.1f [worst_slack -min -corner fast]] ps at the f
 report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 >> $report
 report_design_area
+source $::env(FLOW_DIR)/scripts/local_density.tcl
+report_local_density placed
 
 # failing endpoints and the worst path, by the unit in the endpoint's name
 set counts {}
