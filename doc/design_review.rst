@@ -224,16 +224,19 @@ failed, and what covers the change.
        takes 427 cycles instead of 138.
      - softmax unit runs against the model; ``test=workload`` report cycles
        against the bound
-     - pass, 7,404 cycles against 10,666
+     - pass, 7,412 cycles against 10,666
    * - C2
      - The column multiplexer of the per-PE shadow registers sat in front of
        the requantizer's first multiply stage, the worst placed path at
        -424 ps; the tile-first clear sat ahead of the accumulator's adder.
      - serious
-     - One drain register per row takes the finishing column's sum in the
-       cycle the shadow copy used to take, and the accumulator is cleared as
-       the last sum leaves. The drain timing at the array's port and the
-       turnaround are unchanged.
+     - One drain register per row takes the finishing column's
+       accumulators in the cycle after its last step, as the shadow copy
+       did, and a carry flag masks the accumulator out of the adder on the
+       next tile's first step. The drain at the array's port comes one
+       cycle later than in the first drain design, whose path through the
+       adder failed by 110 ps at a routable placement density, and the
+       turnaround still counts 10 cycles from the drain capture.
      - array unit runs at 3 to 6 columns; the turnaround assertion over
        every bench run; placed timing
      - pass in simulation; placed timing in the run records

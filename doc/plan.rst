@@ -161,14 +161,24 @@ their left. A tile's first and last flags travel with the row operand.
 
 A PE holds an operand register, a product register and a 24-bit accumulator.
 The multiply is registered. The accumulate and its saturation are a
-single-cycle loop. On a tile's last step the saturated sum of each PE of the
-column goes into the array's drain register (one 24-bit register for each
-row, shared by the columns), and the accumulator is cleared for the next
-tile, so no tile flag sits ahead of the adder. Columns finish one cycle apart,
-so the drain register takes one column a cycle and the requantizer reads it
-with no multiplexer between. The plan's shadow register in every PE was
-replaced by this drain register after placement showed the column
-multiplexer in front of the requantizer as the block's worst path.
+single-cycle loop. On a tile's last step the accumulator takes the saturated
+final sum, and in the next cycle the array's drain register (one 24-bit
+register for each row, shared by the columns) takes the accumulators of that
+column. A carry flag in each PE is cleared on a tile's last step and set by
+any other live step. While it is clear, the accumulator is masked out of the
+adder, so the next tile starts from zero, even in the cycle after the last
+step. The mask is a single AND gate driven by the flag and is the only tile
+logic in the loop. Reset clears the flag, so the accumulator needs no reset of
+its own. Columns finish one cycle apart, so the drain register
+takes one column a cycle and the requantizer reads it with no multiplexer
+between.
+
+The plan's shadow register in every PE was replaced by this drain register
+after placement showed the column multiplexer in front of the requantizer as
+the block's worst path. That drain register first took the adder's output in
+the cycle of the last step, and the path through the adder, the saturation
+and the column select failed by 110 ps after placement at a routable
+density. The drain was moved one cycle later to start from the accumulator.
 
 A zero flag and a bubble move as a flag alone. The operand's data register
 keeps its old value, and the product and accumulator registers are not
@@ -207,21 +217,24 @@ Layer turnaround
 An output reaches its first use as an operand through these stages:
 
 == ====================================================================
-1  drain register (last accumulate of the tile)
-2  requantizer, multiply low half
-3  requantizer, multiply sum
-4  requantizer, round and saturate
-5  SRAM input registers (write)
-6  SRAM write; the next layer's read address enters the SRAM input registers
-7  SRAM read
-8  SRAM read register
-9  operand router register
-10 array operand register
+1  accumulator (last accumulate of the tile)
+2  drain register
+3  requantizer, multiply low half
+4  requantizer, multiply sum
+5  requantizer, round and saturate
+6  SRAM input registers (write)
+7  SRAM write; the next layer's read address enters the SRAM input registers
+8  SRAM read
+9  SRAM read register
+10 operand router register
+11 array operand register
 == ====================================================================
 
-The testbench checks with an assertion that at every layer boundary the next
-layer's first operand enters the array at most 10 cycles after the previous
-layer's last drain capture.
+The output leaves its accumulator when the drain register takes it, so the
+turnaround limit of 10 cycles covers stages 2 to 11. The drain stage adds one
+cycle to every product layer boundary. The testbench checks with an assertion
+that at every layer boundary the next layer's first operand enters the array
+at most 10 cycles after the previous layer's last drain capture.
 
 Memories
 --------
@@ -364,8 +377,13 @@ limit of its own, while the port registers stay within the port skew bound.
 RTL freeze
 ----------
 
-The RTL is frozen. ``rtl/`` is as it stood at commit 16a669a, and the outline
-above is fixed with it. A later change to the function is made as an ECO: a
+The RTL is frozen, and the outline above is fixed with it. It was first
+frozen at commit 16a669a. One change followed, after the routed database of
+run 010 and the placements of run 011 showed that the array's drain path only
+came close to the clock at a placement density that could not be routed: the
+drain register now takes the accumulators one cycle after a tile's last step
+(see the array section). The function at the ports is unchanged, and a report
+takes 8 cycles more. ``rtl/`` is frozen as it stands after that change. A later change to the function is made as an ECO: a
 script on the frozen database, with any RTL or test change kept as a patch in
 ``eco/``, under its own sign-off configuration with the same limits. Timing
 closure goes on in the floorplan, the clock tree and the repair scripts,

@@ -9,7 +9,7 @@ from csid_model import ROWS, SOFTMAX
 from reference_network import LAYER_NAMES, layout
 
 TURNAROUND = 10
-ARRAY_DEPTH = 3
+ARRAY_DEPTH = 4
 SOFTMAX_PASS_LATENCY = 6
 DIVIDER_CYCLES = 16
 INPUT_CYCLES = 5 + 4 + 2

@@ -26,6 +26,7 @@ module csid_array #(
   logic [LANE_BITS-1:0] finishing_sum;
   logic [COLUMNS-1:0]   operand_last;
   logic [COLUMNS-1:0]   accumulate_last;
+  logic [COLUMNS-1:0]   drain_select;
 
   // row operands, extended to 9 bits
   for (genvar r = 0; r < ROWS; r++) begin : g_row_entry
@@ -38,9 +39,11 @@ module csid_array #(
     if (rst) begin
       operand_last <= '0;
       accumulate_last <= '0;
+      drain_select <= '0;
     end else begin
       operand_last <= COLUMNS'({operand_last, step_valid & step_last});
       accumulate_last <= operand_last;
+      drain_select <= accumulate_last;
     end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
@@ -107,23 +110,23 @@ module csid_array #(
   end
 
   // drain, one column a cycle
-  // The finishing column's sums go straight into one drain register, so the
-  // requantizer reads a register and no column multiplexer sits ahead of it.
+  // The drain register takes a column's accumulators in the cycle after its
+  // last accumulate, to keep the adder and saturation out of the drain path.
   always_comb begin
     finishing_sum = '0;
     for (int c = 0; c < COLUMNS; c++)
-      finishing_sum = finishing_sum | ({LANE_BITS{accumulate_last[c]}} & column_sum[c]);
+      finishing_sum = finishing_sum | ({LANE_BITS{drain_select[c]}} & column_sum[c]);
   end
 
   always_ff @(posedge clk)
-    if (|accumulate_last)
+    if (|drain_select)
       drain_data <= finishing_sum;
 
   always_ff @(posedge clk)
     if (rst)
       drain_valid <= 1'b0;
     else
-      drain_valid <= |accumulate_last;
+      drain_valid <= |drain_select;
 
   // the drain port carries one column a cycle, so tiles end at least COLUMNS cycles apart
   for (genvar gap = 1; gap < COLUMNS; gap++) begin : g_tile_spacing

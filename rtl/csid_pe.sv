@@ -21,6 +21,8 @@ module csid_pe (
   logic signed [PRODUCT_WIDTH-1:0] product;
   logic signed [PRODUCT_WIDTH-1:0] addend;
   logic signed [ACC_WIDTH-1:0]     accumulator;
+  logic                            carry;
+  logic signed [ACC_WIDTH-1:0]     feedback;
   logic signed [ACC_WIDTH:0]       total;
   logic signed [ACC_WIDTH-1:0]     saturated;
 
@@ -61,7 +63,8 @@ module csid_pe (
   // accumulate and saturate
   // a held product register carries a stale value, so it is masked unless live
   assign addend = product_live ? product : '0;
-  assign total = (ACC_WIDTH+1)'(accumulator) + (ACC_WIDTH+1)'(addend);
+  assign feedback = accumulator & {ACC_WIDTH{carry}};
+  assign total = (ACC_WIDTH+1)'(feedback) + (ACC_WIDTH+1)'(addend);
 
   always_comb
     if (total[ACC_WIDTH] != total[ACC_WIDTH-1])
@@ -69,8 +72,6 @@ module csid_pe (
     else
       saturated = total[ACC_WIDTH-1:0];
 
-  // The accumulator is cleared as a tile's last sum leaves for the drain, so
-  // the next tile starts from zero with no tile flag ahead of the adder.
   csid_clock_gate u_accumulator_gate (
     .clk         (clk),
     .enable      (rst | product_live | tile_last),
@@ -78,13 +79,16 @@ module csid_pe (
     .gated_clk   (accumulator_clk)
   );
 
+  // The accumulator keeps a tile's final sum for the drain, and carry drops
+  // with it so that the next tile's first step adds to zero. The accumulator
+  // is left without a reset to keep a reset gate out of the loop. Reset clears
+  // carry, which masks the accumulator until a tile's last step writes it.
   always_ff @(posedge accumulator_clk)
-    if (rst | tile_last)
-      accumulator <= '0;
-    else
-      accumulator <= saturated;
+    accumulator <= saturated;
 
-  // the array takes the finishing column's sum into its drain register
-  assign sum = saturated;
+  always_ff @(posedge accumulator_clk)
+    carry <= ~(rst | tile_last);
+
+  assign sum = accumulator;
 
 endmodule

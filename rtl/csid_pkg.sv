@@ -51,7 +51,7 @@ package csid_pkg;
   endfunction
 
   // from a tile's last step at the array input to its column 0 on the drain port
-  localparam int ARRAY_DRAIN_LATENCY = 3;
+  localparam int ARRAY_DRAIN_LATENCY = 4;
 
   // softmax exponent units and normalizers, each serving ROWS / SOFTMAX_EXP_LANES queries in turn
   localparam int SOFTMAX_EXP_LANES = 2;

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import csid_model as model  # noqa: E402
 
 ROWS = model.ROWS
-DRAIN_LATENCY = 3
+DRAIN_LATENCY = 4
 
 
 def hexword(value, bits):
