@@ -351,6 +351,12 @@ M9 straps, fed at the bump pads described in the integration notes.
 Timing closure
 --------------
 
+Placement runs at a target density of 0.80 with one site of padding on each
+side of every cell, which keeps every 10 um bin of the placed block under
+70% cell area. Detailed routing of a placement at 0.88 failed in the bins
+over 70%. The tree is built with ``-balance_levels``, so that the subtrees
+behind clock gates have like numbers of levels.
+
 The tree stage repairs setup at SS and hold at FF with the flow's own
 repair, on placement parasitics. A closure stage on the tree's database then
 applies the project's own steps, and a timing ECO on the routed database
@@ -368,7 +374,9 @@ applies them again with parasitics extracted from the wires. The steps are:
    the most delay for their area and the least leakage.
 
 In the ECO, slew and capacitance are repaired first where the routed wires
-break a limit, and afterwards only the new and changed cells are legalized.
+break a limit. Port registers that the tree clocks more than 20 ps ahead of
+the register mean then get up to four BUFx4f stages on their clock pins.
+Afterwards only the new and changed cells are legalized.
 The wires of every net on them are removed and routed again.
 
 The useful skew widens the spread of register clock arrivals, which has no

@@ -43,10 +43,13 @@ export FROZEN_DIE_HEIGHT = 180.900
 export MACRO_HALO = 5
 
 # placement
-# Global routing of the first full pass used under a quarter of the tracks (run 006), so the placer packs
-# cells to 88% where it wants them. The drain path's wire shrinks with it (run 007): placed setup -141.4 ps
-# at 0.62, -89.6 at 0.75, -67.5 at 0.80, -45.8 at 0.85, -44.2 at 0.88 and -49.7 at 0.90.
-export PLACE_DENSITY = 0.88
+# At 0.88 the placer packed the logic into two thirds of the core, and detailed routing of run 010 left
+# 14,849 violations, most of them in 10 um bins over 70% cell area. A density of 0.80 with one site of
+# padding on each side of a cell left one such bin, against 48 at a plain 0.72, and its worst placed
+# setup was 51 ps better (runs/011_routable_placement.rst).
+export PLACE_DENSITY = 0.80
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export SCAN_SYNC_FIRST_STAGES = *_sync.stage1*
@@ -55,8 +58,11 @@ export SCAN_SYNC_FIRST_STAGES = *_sync.stage1*
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # Buffers every 80 um and at branch points 40 um apart narrowed the register insertion from 116 to 80 ps
 # and the worst hold miss before repair from -99 to -74 ps in a trial of the tree alone (run 006).
+# -balance_levels keeps the clock-gate subtrees at like depths. With it the register skew after the tree
+# was 114.6 ps at SS and 85.5 ps at FF, against 117.9 and 103.4 without, and hold -57.1 against -76.7 ps
+# (runs/011_routable_placement.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 80 \
-	-branching_point_buffers_distance 40 -buf_list $(CTS_BUF_LIST)
+	-branching_point_buffers_distance 40 -balance_levels -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl

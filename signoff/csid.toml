@@ -52,3 +52,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and are stitched into chains after synthesis; scan_out is tied low in the RTL"
+
+[[retimed]]
+registers = ["u_engine.u_softmax.g_lane*.u_lane.scaled_fraction"]
+reason = "synthesis merges the exponent table's index bits into the table's read port, so the register sits after the table as table_value and table_delta"

@@ -69,7 +69,9 @@ proc port_registers {} {
   foreach path [find_timing_paths -corner slow -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [get_full_name [get_property $path endpoint]]
   }
-  foreach path [find_timing_paths -corner slow -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 20] {
+  # the scan outputs leave the last register of each chain, which has no port budget
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_out*]
+  foreach path [find_timing_paths -corner slow -path_delay max -to [get_ports $outputs] -group_path_count 100000 -endpoint_path_count 20] {
     lappend pins [get_full_name [get_property $path startpoint]]
   }
   foreach pin $pins {
@@ -137,6 +139,59 @@ proc useful_skew {buffer margin max_stages} {
   return $inserted
 }
 
+# port registers clocked early
+# A port register must sit within 5% of the period of the register mean at SS. The tree clocks some
+# of them behind short clock-gate subtrees, well ahead of the mean, so each early leaf group gets
+# buffers on its clock pins, one stage at a time, until it is within the target.
+proc clock_arrival_ps {cell} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $cell/CLK] vertices] 0] rise 1]
+  if {![dict exists $arrival clk slow]} {
+    return {}
+  }
+  return [expr {[dict get $arrival clk slow] * 1e12}]
+}
+
+proc balance_port_registers {buffer target max_stages} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival clk slow]
+  set groups [dict create]
+  dict for {cell flag} [port_registers] {
+    if {![string match *DF* [get_property [get_cells $cell] ref_name]]} continue
+    set arrival [clock_arrival_ps $cell]
+    if {$arrival eq {} || $mean - $arrival <= $target} continue
+    dict lappend groups [get_full_name [get_nets -of_objects [get_pins $cell/CLK]]] $cell
+  }
+
+  set inserted 0
+  set moved 0
+  dict for {net_name cells} $groups {
+    set stage 0
+    set earliest [tcl::mathfunc::min {*}[lmap cell $cells {clock_arrival_ps $cell}]]
+    while {$stage < $max_stages && $mean - $earliest > $target} {
+      set pins {}
+      set x 0
+      set y 0
+      foreach cell $cells {
+        lappend pins [get_pins $cell/CLK]
+        lassign [[[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+      set scale [expr {double([llength $cells]) * [$block getDbUnitsPerMicron]}]
+      set name port_skew_[llength [get_cells -quiet port_skew_*]]
+      insert_buffer -buffer_cell $buffer -net [get_nets $net_name] -load_pins $pins \
+        -location [list [expr {$x / $scale}] [expr {$y / $scale}]] -buffer_name $name -net_name ${name}_net
+      set net_name [get_full_name [get_nets -of_objects [get_pins [lindex $cells 0]/CLK]]]
+      set earliest [tcl::mathfunc::min {*}[lmap cell $cells {clock_arrival_ps $cell}]]
+      incr inserted
+      incr stage
+    }
+    incr moved [llength $cells]
+  }
+  puts [format "closure: %d early port registers, %d buffers, register mean %.1f ps" $moved $inserted $mean]
+  return $inserted
+}
+
 # Useful skew first, then sizing and Vt swap in place, twice. Hold is mended last with the RVT delay
 # cells, which the platform's dont-use list bars. They give the most delay for their area and the
 # least leakage.
@@ -183,6 +238,8 @@ proc legalize_changed {before} {
       lappend locked $inst
     }
   }
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $padding -right $padding
   if {[catch {detailed_placement} message]} {
     puts "closure: $message, placed again with every cell free"
     foreach inst $locked {

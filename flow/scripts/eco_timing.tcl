@@ -23,6 +23,7 @@ set before [instance_state]
 # slew and capacitance on the routed wires
 repair_design_helper
 
+balance_port_registers BUFx4f_ASAP7_75t_L 20 4
 close_timing
 
 legalize_changed $before

@@ -12,10 +12,10 @@ if {$::env(SYNTH_HIERARCHICAL)} {
   keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
   synth -flatten -run coarse:fine {*}$synth_args
 } else {
-  # The PE and the requantizer and softmax lanes are mapped one module at a time and flattened
-  # afterwards. On the flat netlist ABC relaxes every path to the depth of the deepest one, and
-  # the accumulate loop's adders came out as ripple carries.
-  setattr -mod -set keep_hierarchy 1 csid_pe csid_requant_lane *csid_softmax_lane*
+  # The softmax lanes are mapped one module at a time and flattened afterwards. Keeping the PE and
+  # the requantizer lanes apart as well took placed setup from -42.7 to -24.0 ps, but with 11% more
+  # cells and 6.8% more area (runs/011_routable_placement.rst), so they are mapped flat.
+  setattr -mod -set keep_hierarchy 1 *csid_softmax_lane*
   synth -flatten -run :fine {*}$synth_args
 }
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args

@@ -1,0 +1,186 @@
+011 Routable placement and the drain path
+=========================================
+
+Run 010 showed that its placement could not be routed (14,849 violations
+after two passes, most of them in bins over 70% cell area), and that the
+placement density of 0.88 was what kept its worst path, the array's drain
+path, near the clock. This run looked for a placement that routes, found
+that the drain path then fails by more than 100 ps, moved the drain one
+cycle later in the RTL, and took the new netlist through the tree and the
+closure stage.
+
+The worst routed path of run 010
+--------------------------------
+
+The routed worst path runs from a PE accumulator through the adder, the
+saturation and the column select into ``drain_data[178]``. Its data path
+takes 826 ps, and the launching register is clocked 128 ps after the
+capturing one, through six delay buffers that the tree builder put in after
+its root::
+
+    0.1026 ^ delaybuf_128_clk/Y (BUFx12f_ASAP7_75t_L)
+    ...
+    0.5505 ^ u_engine.u_array.g_column[2].g_pe[7].u_pe.accumulator[1]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_SL)
+    1.3762   data arrival time
+    1.3115 ^ u_engine.u_array.drain_data[178]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    -0.1252   slack (VIOLATED)
+
+Placement density
+-----------------
+
+The netlist and floorplan of run 010 were placed again (4 threads each, CPUs
+0 to 3 and 4 to 7), at a lower density and at 0.80 with one site of padding
+on each side of every cell. The padding keeps gaps for pin access on M2 and
+spreads the cells evenly without spreading the array as far:
+
+========================== ============ ============ ==================================
+Placement                  setup WNS    setup TNS    10 um bins at 60-70 / 70-80 / 80+%
+========================== ============ ============ ==================================
+0.88 (run 007)             -44.2 ps     -0.94 ns     (routed: 17 / 41 / 115)
+0.72                       -179.2 ps    -4.92 ns     104 / 48 / 0
+0.80, padding 1            -128.3 ps    -8.67 ns     110 / 1 / 0
+========================== ============ ============ ==================================
+
+At both routable settings the drain path failed by more than 100 ps::
+
+    placed: u_engine.u_array, 134 failing endpoints, worst -110.6 ps from
+      u_engine.u_array.g_column[2].g_pe[6].u_pe.product[1]$_DFF_P_/QN to u_engine.u_array.drain_data[167]$_DFFE_PP_/D
+
+The drain one cycle later
+-------------------------
+
+The drain register took the adder's output in the cycle of a tile's last
+step. It now takes the accumulators one cycle later, and a carry flag masks
+the accumulator out of the adder on the next tile's first step (commit
+5d78aaf, doc/plan.rst). A report takes 7,412 cycles in place of 7,404, and
+the unit testbenches, the testbench, the four-state simulation, coverage
+and mutants pass.
+
+The new netlist placed at 0.80 with padding (``make place``, 8 threads)::
+
+    placed: setup WNS -42.7 ps, TNS -756.6 ps at the slow corner
+    placed: 10 um bins by cell area, 50-60%: 71, 60-70%: 112, 70-80%: 0, 80-90%: 0, 90-100%: 0, 100-110%: 0
+    placed: u_engine.u_array, 30 failing endpoints, worst -42.7 ps from
+      u_engine.u_array.g_column[1].column_operand[1]$_DFF_P_/QN to u_engine.u_array.g_column[1].g_pe[7].u_pe.product[14]$_DFF_P_/D
+    placed: u_engine.u_requant, 24 failing endpoints, worst -38.6 ps from
+      u_engine.u_writer.lane_scales[1][0]$_DFFE_PP_/QN to u_engine.u_requant.g_lane[4].u_lane.product_low[31]$_DFF_P_/D
+
+The synthesis script named the PE and the requantizer lanes for mapping one
+module at a time, but those names matched no module (Yosys warned), so only
+the softmax lanes were mapped apart. Mapped apart as intended (3 threads,
+CPUs 12 to 14), the netlist placed at -24.0 ps (TNS -0.15 ns), with 112,463
+cells in place of 101,585 and 6.8% more area. The flat mapping was kept for
+its cell count, and the names that matched nothing were taken out of the
+script.
+
+Clock tree
+----------
+
+The tree was built on the new placement with and without ``-balance_levels``
+(4 threads each), each followed by the tree stage's repair and the tree
+report:
+
+================================ ===================== =====================
+Figure after the tree            ``-balance_levels``   without
+================================ ===================== =====================
+delay buffers                    129                   125
+register insertion, SS mean      450.6 ps              424.6 ps
+register skew, SS                114.6 ps              117.9 ps
+register skew, FF                85.5 ps               103.4 ps
+port registers from the mean     63.4 ps               59.6 ps
+setup WNS, SS                    -25.9 ps              -26.7 ps
+hold WNS, FF                     -57.1 ps              -76.7 ps
+================================ ===================== =====================
+
+The flag stays in ``CTS_ARGS`` for the lower skew at FF and the smaller hold
+miss.
+
+Closure stage
+-------------
+
+The closure stage of run 009 on this tree's database took setup from -25.9
+to -67.7 ps (TNS -0.47 ns) while it mended hold at FF from -57.8 to +9.2 ps.
+The new worst path ran from a sequencer register through two HB4 delay
+cells and two buffers of hold repair, 362 ps in all, before its logic::
+
+    u_engine.u_sequencer.layer[22]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+    142.8  648.0 v hold53063/Y (HB4xp67_ASAP7_75t_R)
+     44.5  692.4 v hold50996/Y (BUFx2_ASAP7_75t_L)
+    131.0  823.4 v hold53064/Y (HB4xp67_ASAP7_75t_R)
+     44.3  867.7 v hold40694/Y (BUFx2_ASAP7_75t_L)
+
+The delay was there for the next register of the scan chain, whose scan
+input missed hold by the skew between the clock-gate subtree of the
+launching register and the ungated tree of the capturing one (78 ps at FF),
+but hold repair had put it on the register's whole output net.
+
+A trial step took every load that is not a scan input or a delay cell off
+such chains and back onto the register's own net, and repaired hold again.
+On the stage's database it moved 1,409 loads, and setup went to -17.0 ps with
+hold at +10.0 ps after 160 more delay cells. As part of the stage, ahead of
+legalization, the same step left setup at -168.3 ps: many of the moved loads
+were SRAM data and address inputs, which need their 50 ps of hold, and the
+second hold repair put HB4 cells (145 to 175 ps each at SS) into the middle
+of configuration and sequencer paths::
+
+    closure: 1409 loads taken off hold chains
+    [INFO RSZ-0046] Found 1374 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -58.849 | -7737.888 | u_engine.u_softmax.write_bank[1]$_DFFE_PP_/D
+    closure: after closure, setup WNS -168.3 ps, TNS -1827.6 ps at the slow corner
+
+The step would have to weigh each load's own hold slack against the delay
+of the chain, and it was left out of the flow. Restricting hold repair to
+HB1 and HB2 cells changed nothing on this database.
+
+The tree clocked 65 registers of the output port 63 ps ahead of the register
+mean, behind a short clock-gate subtree of the formatter. A new step
+(``balance_port_registers``) gives each early leaf group of port registers up
+to four BUFx4f stages on its clock pins until it is within 20 ps of the mean.
+On the tree's database it added 32 buffers and brought the port registers to
+40.2 ps of the mean with setup unchanged. The registers at the end of each
+scan chain no longer count as port registers, since the scan outputs have no
+port budget. The step runs in the ECO stage on the routed database; the
+closure stage of this run was made without it.
+
+The closure stage as run (``make cts-closure``, 8 threads)::
+
+    closure: after the tree, setup WNS -25.9 ps, TNS -163.9 ps at the slow corner
+    closure: after the tree, hold WNS -57.8 ps, TNS -30139.1 ps at the fast corner
+    closure: useful skew on 27 registers with 22 buffers
+    [INFO RSZ-0032] Inserted 44 hold buffers.
+    closure: after closure, setup WNS -67.7 ps, TNS -468.6 ps at the slow corner
+    closure: after closure, hold WNS 9.2 ps, TNS 0.0 ps at the fast corner
+    cts: 10 um bins by cell area, 50-60%: 55, 60-70%: 76, 70-80%: 78, 80-90%: 5, 90-100%: 0, 100-110%: 0
+
+The tree, its repair and the closure stage filled 83 bins past 70%, against
+none at placement.
+
+Global routing
+--------------
+
+Global routing (``make stage-5_1_grt``, 8 threads) took 4.5 minutes, against
+about 30 for run 009, and ended with no overflow::
+
+    Total          5106508       1368478           26.80%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1001385 um
+
+Timed at global-route parasitics (a script of its own on ``5_1_grt.odb``,
+4 threads), setup is -89.3 ps (TNS -16.5 ns) and hold -6.8 ps, against
+-150.6 ps and -61.2 ps for run 009 at the same point. The worst endpoints are
+two sequencer registers behind hold delay cells, a weight bank's address
+register and PE product registers, each between -50 and -90 ps.
+
+Detailed routing was started on this database with its passes limited to
+nine (``DETAILED_ROUTE_END_ITERATION=8``).
+
+================================= ============== ==============
+Figure                            run 009/010    this run
+================================= ============== ==============
+placed setup WNS                  -44.2 ps       -42.7 ps
+setup after the closure stage     -66.1 ps       -67.7 ps
+hold at FF after the closure      -2.0 ps        +9.2 ps
+setup at global-route RC          -150.6 ps      -89.3 ps
+hold at global-route RC           -61.2 ps       -6.8 ps
+10 um bins over 70%               156 (routed)   83 (tree)
+global route time                 about 30 min   4.5 min
+================================= ============== ==============
