@@ -21,3 +21,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 009_closure_stage,grt,-150.6,-8489.3,,0,,,984489d
 010_first_route_signoff,route,,,,0,14849,,984489d
 010_first_route_signoff,final,-125.2,-9155.1,-56.3,,12893,,bf45ce2
+011_density_0.72,place,-179.2,-4922.1,-13.1,,,20978,uncommitted
+011_density_0.80_padding_1,place,-128.3,-8668.8,-13.1,,,21036,uncommitted
+011_drain_after_accumulator,place,-42.7,-756.6,-13.3,,,20984,22888dd
+011_pe_requant_mapped_apart,place,-24.0,-154.3,-12.9,,,21975,uncommitted
+011_tree_without_balance_levels,cts,-26.7,-134.5,-76.7,,,,uncommitted
+011_routable_placement,cts,-67.7,-468.6,9.2,,,,22888dd
+011_routable_placement,grt,-89.3,-16467.4,-6.8,0,,,22888dd
