@@ -184,3 +184,25 @@ hold at global-route RC           -61.2 ps       -6.8 ps
 10 um bins over 70%               156 (routed)   83 (tree)
 global route time                 about 30 min   4.5 min
 ================================= ============== ==============
+
+The rtl check of run 010
+------------------------
+
+The rtl check of run 010 proved 24 registers different from the RTL and
+found no partner for 2,723. The 24 are pairings of registers that synthesis
+merged or renumbered, and none is a functional difference. Synthesis merged
+the writer's eight 21-bit ``lane_scales`` into two 84-bit words, so the
+check paired the netlist's ``lane_scales[1][20:0]`` (the RTL's lane 4) with
+the RTL's lane 1. With three columns, ``accumulate_last[1]`` equals
+``operand_last[2]`` and was merged with it, and the low three bits of
+``destination_word_offset`` are always zero after a load. Verilator runs of
+the RTL and of the synthesized netlist (cells from their Liberty functions)
+on six bench cases agreed on every one of these registers, under the
+mapping, over about 171,000 cycles. Most unmatched registers come from
+register arrays that synthesis merges and renumbers. Mapping the named
+arrays to flops word by word ahead of synthesis (``memory_collect`` and
+``memory_map``) cut the netlist's unmatched flop names from 536 to 87 in a
+trial synthesis outside the flow, and is left for the next synthesis. The
+exponent tables' index registers move through the tables into
+``table_value`` and ``table_delta``, which is now listed under
+``[[retimed]]`` in the sign-off configuration.
