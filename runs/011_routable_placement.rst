@@ -190,7 +190,8 @@ The rtl check of run 010
 
 The rtl check of run 010 proved 24 registers different from the RTL and
 found no partner for 2,723. The 24 are pairings of registers that synthesis
-merged or renumbered, and none is a functional difference. Synthesis merged
+merged or renumbered, and simulation found no functional difference on
+them. Synthesis merged
 the writer's eight 21-bit ``lane_scales`` into two 84-bit words, so the
 check paired the netlist's ``lane_scales[1][20:0]`` (the RTL's lane 4) with
 the RTL's lane 1. With three columns, ``accumulate_last[1]`` equals
@@ -198,7 +199,8 @@ the RTL's lane 1. With three columns, ``accumulate_last[1]`` equals
 ``destination_word_offset`` are always zero after a load. Verilator runs of
 the RTL and of the synthesized netlist (cells from their Liberty functions)
 on six bench cases agreed on every one of these registers, under the
-mapping, over about 171,000 cycles. Most unmatched registers come from
+mapping, after each register's first write, over about 171,000 cycles. The
+check itself was not run again. Most unmatched registers come from
 register arrays that synthesis merges and renumbers. Mapping the named
 arrays to flops word by word ahead of synthesis (``memory_collect`` and
 ``memory_map``) cut the netlist's unmatched flop names from 536 to 87 in a
