@@ -171,7 +171,22 @@ two sequencer registers behind hold delay cells, a weight bank's address
 register and PE product registers, each between -50 and -90 ps.
 
 Detailed routing was started on this database with its passes limited to
-nine (``DETAILED_ROUTE_END_ITERATION=8``).
+nine (``DETAILED_ROUTE_END_ITERATION=8``, 8 threads). Its first pass took
+44.6 minutes (35.7 GB) and ended at 44,345 violations, against 66,591 after
+49 minutes for run 010, most of them again on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   2271      0    457      0    268      0     16      0      1      0      0
+    Metal Spacing      149      0    985      0   3233      0    807      0    150      0     14      0      1
+    Recheck             32      0   7673      0   5167      0   1540      0    198      0      7      0      0
+    Short                0      1   3890    162    874     33    562     57    110      1     15      0      0
+    eolKeepOut           0      0  11982      0   1616      0   1211      0     75      0      3      0      0
+
+The second pass went at about an hour, so nine passes could not have ended
+inside the session, and a route that is stopped leaves no database. The run
+was stopped and started again with three passes
+(``DETAILED_ROUTE_END_ITERATION=2``), so that its database can be carried on
+by the ECO stage's routing.
 
 ================================= ============== ==============
 Figure                            run 009/010    this run
