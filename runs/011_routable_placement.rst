@@ -153,7 +153,9 @@ The closure stage as run (``make cts-closure``, 8 threads)::
     cts: 10 um bins by cell area, 50-60%: 55, 60-70%: 76, 70-80%: 78, 80-90%: 5, 90-100%: 0, 100-110%: 0
 
 The tree, its repair and the closure stage filled 83 bins past 70%, against
-none at placement.
+none at placement. In a trial on the tree's database (2 threads), the port
+register step and one round of useful skew alone left setup at -1.4 ps, so
+nearly all of the stage's loss comes with hold repair.
 
 Global routing
 --------------

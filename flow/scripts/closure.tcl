@@ -13,6 +13,25 @@ proc report_slack {label} {
     [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 }
 
+# one buffer between a clock net and the clock pins of the given registers, at their centre
+proc add_clock_stage {buffer prefix net_name cells} {
+  set block [ord::get_db_block]
+  set pins {}
+  set x 0
+  set y 0
+  foreach cell $cells {
+    lappend pins [get_pins $cell/CLK]
+    lassign [[[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set scale [expr {double([llength $cells]) * [$block getDbUnitsPerMicron]}]
+  set name ${prefix}_[llength [get_cells -quiet ${prefix}_*]]
+  insert_buffer -buffer_cell $buffer -net [get_nets $net_name] -load_pins $pins \
+    -location [list [expr {$x / $scale}] [expr {$y / $scale}]] -buffer_name $name -net_name ${name}_net
+  return [get_full_name [get_nets -of_objects [get_pins [lindex $cells 0]/CLK]]]
+}
+
 # useful skew at the capture registers of failing setup paths
 # A register whose own outgoing paths have room is clocked later by a short chain of buffers on its
 # clock pin. Its input hold is then repaired with the rest.
@@ -84,7 +103,6 @@ proc port_registers {} {
 }
 
 proc useful_skew {buffer margin max_stages} {
-  set block [ord::get_db_block]
   set ends {}
   foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
     lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
@@ -111,20 +129,7 @@ proc useful_skew {buffer margin max_stages} {
     set step 15.0
     set incoming [setup_slack_at $cells]
     while {$stage < $max_stages && $incoming < $margin && [onward_slack $cells] - $step > $incoming + $step / 2} {
-      set pins {}
-      set x 0
-      set y 0
-      foreach cell $cells {
-        lappend pins [get_pins $cell/CLK]
-        lassign [[[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK] getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
-      }
-      set scale [expr {double([llength $cells]) * [$block getDbUnitsPerMicron]}]
-      set name useful_skew_[llength [get_cells -quiet useful_skew_*]]
-      insert_buffer -buffer_cell $buffer -net [get_nets $net_name] -load_pins $pins \
-        -location [list [expr {$x / $scale}] [expr {$y / $scale}]] -buffer_name $name -net_name ${name}_net
-      set net_name [get_full_name [get_nets -of_objects [get_pins [lindex $cells 0]/CLK]]]
+      set net_name [add_clock_stage $buffer useful_skew $net_name $cells]
       incr inserted
       incr stage
       set now [setup_slack_at $cells]
@@ -152,7 +157,6 @@ proc clock_arrival_ps {cell} {
 }
 
 proc balance_port_registers {buffer target max_stages} {
-  set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
   set groups [dict create]
   dict for {cell flag} [port_registers] {
@@ -168,20 +172,7 @@ proc balance_port_registers {buffer target max_stages} {
     set stage 0
     set earliest [tcl::mathfunc::min {*}[lmap cell $cells {clock_arrival_ps $cell}]]
     while {$stage < $max_stages && $mean - $earliest > $target} {
-      set pins {}
-      set x 0
-      set y 0
-      foreach cell $cells {
-        lappend pins [get_pins $cell/CLK]
-        lassign [[[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK] getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
-      }
-      set scale [expr {double([llength $cells]) * [$block getDbUnitsPerMicron]}]
-      set name port_skew_[llength [get_cells -quiet port_skew_*]]
-      insert_buffer -buffer_cell $buffer -net [get_nets $net_name] -load_pins $pins \
-        -location [list [expr {$x / $scale}] [expr {$y / $scale}]] -buffer_name $name -net_name ${name}_net
-      set net_name [get_full_name [get_nets -of_objects [get_pins [lindex $cells 0]/CLK]]]
+      set net_name [add_clock_stage $buffer port_skew $net_name $cells]
       set earliest [tcl::mathfunc::min {*}[lmap cell $cells {clock_arrival_ps $cell}]]
       incr inserted
       incr stage
