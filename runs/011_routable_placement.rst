@@ -128,9 +128,22 @@ of configuration and sequencer paths::
             0 |       0 |       0 |            0 |    +0.0% | -58.849 | -7737.888 | u_engine.u_softmax.write_bank[1]$_DFFE_PP_/D
     closure: after closure, setup WNS -168.3 ps, TNS -1827.6 ps at the slow corner
 
-The step would have to weigh each load's own hold slack against the delay
-of the chain, and it was left out of the flow. Restricting hold repair to
-HB1 and HB2 cells changed nothing on this database.
+Restricting hold repair to HB1 and HB2 cells changed nothing on this
+database. The step was then made to weigh each load's own hold slack
+(``untangle_hold_chains``): every load is taken onto the register's own net,
+and where its hold slack falls under the 10 ps margin it steps back down the
+chain, one delay cell at a time, until the slack holds. Hold is repaired once
+more afterwards. In the closure stage, after the port register step (2
+threads, the same tree database, in a variant of its own)::
+
+    [INFO RSZ-0032] Inserted 45 hold buffers.
+    closure: 1005 of 1452 loads taken earlier on hold chains
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    closure: after closure, setup WNS -8.6 ps, TNS -61.8 ps at the slow corner
+    closure: after closure, hold WNS 7.9 ps, TNS 0.0 ps at the fast corner
+
+Both steps are in the closure stage from commit 22888dd's successor on; the
+database that was routed below came from the stage without them.
 
 The tree clocked 65 registers of the output port 63 ps ahead of the register
 mean, behind a short clock-gate subtree of the formatter. A new step
@@ -139,8 +152,7 @@ to four BUFx4f stages on its clock pins until it is within 20 ps of the mean.
 On the tree's database it added 32 buffers and brought the port registers to
 40.2 ps of the mean with setup unchanged. The registers at the end of each
 scan chain no longer count as port registers, since the scan outputs have no
-port budget. The step runs in the ECO stage on the routed database; the
-closure stage of this run was made without it.
+port budget.
 
 The closure stage as run (``make cts-closure``, 8 threads)::
 

@@ -183,6 +183,79 @@ proc balance_port_registers {buffer target max_stages} {
   return $inserted
 }
 
+# Placement estimates serve the tree's database. On a routed one the extracted parasitics stand, and
+# the ECO sets closure_estimates to 0.
+set ::closure_estimates 1
+proc refresh_parasitics {} {
+  if {$::closure_estimates} {
+    estimate_parasitics -placement
+  }
+}
+
+# hold chains on scan inputs
+# Hold repair delays a register's whole output net when the next register of the chain misses hold at
+# its scan input, so functional loads wait behind the delay cells too. Every load that is not a scan
+# input is taken onto the register's own net. Where its hold slack then falls under the margin it
+# steps back down the chain, one delay cell at a time, until the slack holds.
+proc untangle_hold_chains {margin} {
+  set moves {}
+  foreach register [get_cells -quiet * -filter "ref_name =~ SDF*"] {
+    foreach output [get_pins -quiet [get_full_name $register]/Q*] {
+      set root [get_nets -quiet -of_objects $output]
+      if {$root eq ""} continue
+      set pending [list [list [get_full_name $root]]]
+      while {[llength $pending]} {
+        set pending [lassign $pending chain]
+        set net [lindex $chain end]
+        foreach load [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+          set cell [get_full_name [get_cells -of_objects $load]]
+          if {[string match hold* $cell]} {
+            lappend pending [concat $chain [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]]
+          } elseif {[llength $chain] > 1 && [get_name $load] ne "SI"} {
+            lappend moves [list [get_full_name $load] $chain]
+          }
+        }
+      }
+    }
+  }
+
+  # each load sits on entry STEP of its chain, from the register's net (0) to where it was
+  set step [dict create]
+  foreach move $moves {
+    lassign $move load chain
+    disconnect_pin [lindex $chain end] [get_pins $load]
+    connect_pin [lindex $chain 0] [get_pins $load]
+    dict set step $load 0
+  }
+  set open $moves
+  while {[llength $open]} {
+    refresh_parasitics
+    set failing {}
+    foreach move $open {
+      lassign $move load chain
+      set at [dict get $step $load]
+      if {$at < [llength $chain] - 1 && [get_property [get_pins $load] slack_min] < $margin} {
+        disconnect_pin [lindex $chain $at] [get_pins $load]
+        connect_pin [lindex $chain [expr {$at + 1}]] [get_pins $load]
+        dict set step $load [expr {$at + 1}]
+        lappend failing $move
+      }
+    }
+    set open $failing
+  }
+  refresh_parasitics
+
+  set kept 0
+  foreach move $moves {
+    lassign $move load chain
+    if {[dict get $step $load] < [llength $chain] - 1} {
+      incr kept
+    }
+  }
+  puts "closure: $kept of [llength $moves] loads taken earlier on hold chains"
+  return $kept
+}
+
 # Useful skew first, then sizing and Vt swap in place, twice. Hold is mended last with the RVT delay
 # cells, which the platform's dont-use list bars. They give the most delay for their area and the
 # least leakage.
@@ -198,6 +271,9 @@ proc close_timing {} {
     unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_R]
   }
   repair_timing_helper -hold
+  if {[untangle_hold_chains $::env(HOLD_SLACK_MARGIN)]} {
+    repair_timing_helper -hold
+  }
 }
 
 # instance state before the edits

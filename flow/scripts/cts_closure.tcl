@@ -6,6 +6,7 @@ estimate_parasitics -placement
 
 report_slack "after the tree"
 set before [instance_state]
+balance_port_registers BUFx4f_ASAP7_75t_L 20 4
 close_timing
 legalize_changed $before
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/scripts/closure.tcl
+set ::closure_estimates 0
 read_tree_constraints
 
 define_process_corner -ext_model_index 0 X
