@@ -142,7 +142,7 @@ threads, the same tree database, in a variant of its own)::
     closure: after closure, setup WNS -8.6 ps, TNS -61.8 ps at the slow corner
     closure: after closure, hold WNS 7.9 ps, TNS 0.0 ps at the fast corner
 
-Both steps are in the closure stage from commit 22888dd's successor on; the
+Both steps are in the closure stage from commit 671bbe9 on; the
 database that was routed below came from the stage without them.
 
 The tree clocked 65 registers of the output port 63 ps ahead of the register
