@@ -142,8 +142,7 @@ threads, the same tree database, in a variant of its own)::
     closure: after closure, setup WNS -8.6 ps, TNS -61.8 ps at the slow corner
     closure: after closure, hold WNS 7.9 ps, TNS 0.0 ps at the fast corner
 
-Both steps are in the closure stage from commit 671bbe9 on; the
-database that was routed below came from the stage without them.
+Both steps are in the closure stage from commit 671bbe9 on.
 
 The tree clocked 65 registers of the output port 63 ps ahead of the register
 mean, behind a short clock-gate subtree of the formatter. A new step
@@ -237,3 +236,17 @@ trial synthesis outside the flow, and is left for the next synthesis. The
 exponent tables' index registers move through the tables into
 ``table_value`` and ``table_delta``, which is now listed under
 ``[[retimed]]`` in the sign-off configuration.
+
+The second pass of that route was stopped too, when the closure stage with
+the two new steps was ready, so that the route would start from its
+database. Its global route (5 threads) also ended with no overflow, at
+1,005,863 um, and its timing at global-route parasitics is better on the
+worst path but not on the total::
+
+    closure: global route, setup WNS -50.6 ps, TNS -14493.8 ps at the slow corner
+    closure: global route, hold WNS -6.4 ps, TNS -84.1 ps at the fast corner
+
+The many endpoints between -40 and -50 ps are PE product registers, whose
+column operand is broadcast to the eight PEs of a column, and requantizer
+results. Detailed routing of this database runs with two passes
+(``DETAILED_ROUTE_END_ITERATION=1``).

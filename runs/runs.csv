@@ -28,3 +28,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 011_tree_without_balance_levels,cts,-26.7,-134.5,-76.7,,,,uncommitted
 011_routable_placement,cts,-67.7,-468.6,9.2,,,,22888dd
 011_routable_placement,grt,-89.3,-16467.4,-6.8,0,,,22888dd
+011_untangled_hold_chains,cts,-8.6,-61.8,7.9,,,,671bbe9
+011_untangled_hold_chains,grt,-50.6,-14493.8,-6.4,0,,,671bbe9
