@@ -250,3 +250,48 @@ The many endpoints between -40 and -50 ps are PE product registers, whose
 column operand is broadcast to the eight PEs of a column, and requantizer
 results. Detailed routing of this database runs with two passes
 (``DETAILED_ROUTE_END_ITERATION=1``).
+
+Scan chains by clock net
+------------------------
+
+Most of the hold misses after the tree were scan inputs fed by a register on
+another clock-gate subtree, because each chain ran a serpentine through its
+strip of the die whatever the registers' clocks. The stitching script now
+keeps the registers of one clock net together: the groups of a strip are
+ordered by a serpentine over their centres, and each group is stitched by a
+serpentine of its own. The same floorplan was placed, and the tree and the
+closure stage run, in a variant of its own (5 threads, CPUs 8 to 12):
+
+=================================== ================ ================
+Figure                              by position      by clock net
+=================================== ================ ================
+placed setup WNS                    -42.7 ps         -64.1 ps
+hold buffers of the tree stage      11,806           4,883
+setup after the tree stage          -25.9 ps         -29.2 ps
+hold after the tree stage           -57.8 ps         +7.3 ps
+setup after the closure stage       -8.6 ps          +0.1 ps
+setup TNS after the closure stage   -61.8 ps         0
+hold after the closure stage        +7.9 ps          +9.2 ps
+10 um bins at 70-80 / 80-90%        79 / 5           55 / 0
+register skew, SS                   156.3 ps         112.8 ps
+port registers from the mean, SS    40.2 ps          39.8 ps
+global route wirelength             1,005,863 um     884,797 um
+setup at global-route parasitics    -50.6 ps         -49.9 ps
+setup TNS there                     -14.5 ns         -10.9 ns
+hold at global-route parasitics     -6.4 ps          -1.0 ps
+=================================== ================ ================
+
+The closure stage's log on this database::
+
+    [INFO RSZ-0032] Inserted 117 hold buffers.
+    closure: 585 of 1278 loads taken earlier on hold chains
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    closure: after closure, setup WNS 0.1 ps, TNS 0.0 ps at the slow corner
+    closure: after closure, hold WNS 9.2 ps, TNS 0.0 ps at the fast corner
+
+``make scan-shift`` on the new placement shifted every chain clean
+(``SCAN PASS 2264 bits checked``), and the floorplan check found no
+failure. The worse placed setup is on the requantizer's product registers, which the
+useful skew of the closure stage takes. The stitching is in the flow from
+the commit that adds this section. Its database was not routed in this
+session; the route in progress is that of the position-stitched database.

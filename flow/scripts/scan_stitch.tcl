@@ -82,6 +82,36 @@ proc serpentine {units band} {
   return $flops
 }
 
+# Units that share a clock net stay together, so that few links of a chain cross from one clock-gate
+# subtree to another. Each crossing is a hold miss at FF once the tree is built.
+proc by_clock {units band} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach unit $units {
+    set net [[[$block findInst [lindex $unit 0]] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $unit
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach unit $members {
+      set box [unit_box $unit]
+      incr x [$box xMin]
+      incr y [$box yMin]
+    }
+    set count [llength $members]
+    set row [expr {$y / $count / $band}]
+    set centre [expr {$x / $count}]
+    lappend keyed [list $row [expr {$row % 2 ? -$centre : $centre}] $members]
+  }
+  set flops {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend flops {*}[serpentine [lindex $item 2] $band]
+  }
+  return $flops
+}
+
 # count chains of nearly equal length, one for each vertical strip of the die
 proc split_chains {units count band} {
   set keyed {}
@@ -98,11 +128,11 @@ proc split_chains {units count band} {
     lappend strip $unit
     incr filled [llength $unit]
     if {[llength $chains] < $count - 1 && $filled * $count >= $total * ([llength $chains] + 1)} {
-      lappend chains [serpentine $strip $band]
+      lappend chains [by_clock $strip $band]
       set strip {}
     }
   }
-  lappend chains [serpentine $strip $band]
+  lappend chains [by_clock $strip $band]
   return $chains
 }
 
