@@ -293,5 +293,5 @@ The closure stage's log on this database::
 (``SCAN PASS 2264 bits checked``), and the floorplan check found no
 failure. The worse placed setup is on the requantizer's product registers, which the
 useful skew of the closure stage takes. The stitching is in the flow from
-the commit that adds this section. Its database was not routed in this
+commit 39eacd6 on. Its database was not routed in this
 session; the route in progress is that of the position-stitched database.

@@ -30,6 +30,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 011_routable_placement,grt,-89.3,-16467.4,-6.8,0,,,22888dd
 011_untangled_hold_chains,cts,-8.6,-61.8,7.9,,,,671bbe9
 011_untangled_hold_chains,grt,-50.6,-14493.8,-6.4,0,,,671bbe9
-011_chains_by_clock_net,place,-64.1,-1990.4,-13.3,,,,uncommitted
-011_chains_by_clock_net,cts,0.1,0.0,9.2,,,,uncommitted
-011_chains_by_clock_net,grt,-49.9,-10868.4,-1.0,0,,,uncommitted
+011_chains_by_clock_net,place,-64.1,-1990.4,-13.3,,,,39eacd6
+011_chains_by_clock_net,cts,0.1,0.0,9.2,,,,39eacd6
+011_chains_by_clock_net,grt,-49.9,-10868.4,-1.0,0,,,39eacd6
