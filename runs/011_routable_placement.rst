@@ -295,3 +295,20 @@ failure. The worse placed setup is on the requantizer's product registers, which
 useful skew of the closure stage takes. The stitching is in the flow from
 commit 39eacd6 on. Its database was not routed in this
 session; the route in progress is that of the position-stitched database.
+
+Detailed route of the position-stitched database
+------------------------------------------------
+
+The two-pass route of the database from the closure stage with the hold
+chain step (stitched by position, commit 671bbe9) ended at 6,307
+violations, against 14,849 after the same two passes of run 010. The second
+pass took 67 minutes, with a peak of 38.4 GB::
+
+    [INFO DRT-0199]   Number of violations = 6307.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Metal Spacing       57    134      0   1322      0    123      0     16      0      6      0
+    Short                0    242      3     96      0     36      0      1      0      0      0
+    eolKeepOut           0   1929      0    300      0    340      0      3      0     18      0
+
+The database after fill (``5_3_fillcell.odb``) is kept for the ECO stage's
+further passes. It was not extracted or signed off in this session.

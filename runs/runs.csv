@@ -33,3 +33,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 011_chains_by_clock_net,place,-64.1,-1990.4,-13.3,,,,39eacd6
 011_chains_by_clock_net,cts,0.1,0.0,9.2,,,,39eacd6
 011_chains_by_clock_net,grt,-49.9,-10868.4,-1.0,0,,,39eacd6
+011_untangled_hold_chains,route,,,,0,6307,,671bbe9
