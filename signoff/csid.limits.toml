@@ -72,3 +72,8 @@ macro_mw.fakeram_256x64 = 1.6
 figure = "report_cycles_x_columns"
 value = "bench_report_cycles * bench_array_columns"
 max = 32000
+
+# outline fixed at RTL freeze: 289.440 x 180.900 um bounding box, northeast quarter notched
+[[goal]]
+figure = "die_area_um2"
+max = 52360
