@@ -16,6 +16,7 @@
     "rtl/csid_core_ctrl.sv",
     "rtl/csid_formatter.sv",
     "rtl/csid_pe.sv",
+    "rtl/csid_operand_copy.sv",
     "rtl/csid_array.sv",
     "rtl/csid_requant_lane.sv",
     "rtl/csid_requant.sv",

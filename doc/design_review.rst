@@ -31,8 +31,9 @@ First review
        boundary took 17 cycles against the limit of 10.
      - serious
      - Row operands enter column 0 together and move right, and each column
-       operand is delayed by its column index and broadcast to its 8 PEs. A
-       column's 8 lanes finish together and drain as one word.
+       operand is delayed by its column index and loaded into its 8 PEs in
+       the same cycle, each PE holding its own copy. A column's 8 lanes
+       finish together and drain as one word.
      - RTL assertion of at most 10 cycles at every layer boundary, over
        ``test=workload``; placed timing of the broadcast stage
      - assertion held in every bench run; placed timing pending

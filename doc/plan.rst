@@ -155,9 +155,10 @@ Array
 
 The array is output stationary. PE (r, c) accumulates O[8mt + r][n0 + c].
 Row operands enter column 0 together and move right one PE a cycle. Column c's
-operand is delayed c cycles and broadcast to the eight PEs of the column, so
-all rows of a column finish a tile together, one cycle after the column to
-their left. A tile's first and last flags travel with the row operand.
+operand is delayed c cycles and loaded into the eight PEs of the column in the
+same cycle, so all rows of a column finish a tile together, one cycle after
+the column to their left. Each PE has its own copy of the column operand
+register, so that no operand net spans the column. A tile's first and last flags travel with the row operand.
 
 A PE holds an operand register, a product register and a 24-bit accumulator.
 The multiply is registered. The accumulate and its saturation are a
@@ -391,8 +392,14 @@ run 010 and the placements of run 011 showed that the array's drain path only
 came close to the clock at a placement density that could not be routed: the
 drain register now takes the accumulators one cycle after a tile's last step
 (see the array section). The function at the ports is unchanged, and a report
-takes 8 cycles more. ``rtl/`` is frozen as it stands after that change. A later change to the function is made as an ECO: a
-script on the frozen database, with any RTL or test change kept as a patch in
+takes 8 cycles more. A second change gave each PE its own copy of the column
+operand register, after the global route of run 011 showed the PE product
+registers behind the single column register, with its load of eight
+multipliers, as the largest group of failing endpoints. Every copy is loaded
+in the same cycle as the single register was, so the function and the cycle
+count are unchanged. ``rtl/`` is frozen as it stands after these changes. A
+later change to the function is made as an ECO: a script on the frozen
+database, with any RTL or test change kept as a patch in
 ``eco/``, under its own sign-off configuration with the same limits. Timing
 closure goes on in the floorplan, the clock tree and the repair scripts,
 which do not change the function.

@@ -203,8 +203,8 @@ Coverage and mutants
 
 The sign-off command measures line and branch coverage over all runs and
 draws mutants of the RTL. The figures are in the README with the commit that
-gave them. Two mutants in control logic survive, and no port-level test can
-see either under the specified clocks:
+gave them. Three mutants in control logic survive, and no port-level test
+can see any of them under the specified clocks:
 
 * the reset term of the enable of a softmax lane's reciprocal clock gate.
   The reciprocal registers have no reset, and the divider rewrites every bit
@@ -213,6 +213,11 @@ see either under the specified clocks:
   cycles to one. The core side leaves reset within about two ``clk`` cycles,
   and nothing enters a FIFO until a frame has been recognized, which takes at
   least three idle cycles and eight bytes.
+* the reset term of the enable of a column's operand clock gate. The operand
+  copies have no reset, and each is loaded before a live step reads it. The
+  command proved this mutant equivalent while the column had one operand
+  register, and its proof on the eight copies was undecided within the time
+  allowed.
 
 The scale table's last entries and the writer's scale fetch for short tiles
 were first reached by no case. The mixed case's model was extended for them.

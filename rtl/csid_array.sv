@@ -50,7 +50,6 @@ module csid_array #(
     wire [8*(c+1)-1:0] tap_data;
     wire [c:0]         tap_live;
     logic              operand_clk;
-    logic [7:0]        column_operand;
     logic              column_live;
 
     // column skew, data held on zero steps
@@ -75,16 +74,16 @@ module csid_array #(
       assign tap_live[s] = live;
     end
 
-    // column operand, broadcast to the column
+    // column operand, one register for each PE
+    // A single register fanned out to the eight multipliers of the column was the worst path at
+    // global routing, so each PE gets its own copy. csid_operand_copy is synthesized on its own to
+    // keep the copies from being merged.
     csid_clock_gate u_operand_gate (
       .clk         (clk),
       .enable      (rst | tap_live[c]),
       .test_enable (scan_en),
       .gated_clk   (operand_clk)
     );
-
-    always_ff @(posedge operand_clk)
-      column_operand <= tap_data[8*c +: 8];
 
     always_ff @(posedge clk)
       if (rst)
@@ -93,6 +92,14 @@ module csid_array #(
         column_live <= tap_live[c];
 
     for (genvar r = 0; r < ROWS; r++) begin : g_pe
+      logic [7:0] column_operand;
+
+      csid_operand_copy u_operand (
+        .clk        (operand_clk),
+        .operand_in (tap_data[8*c +: 8]),
+        .operand    (column_operand)
+      );
+
       csid_pe u_pe (
         .clk            (clk),
         .rst            (rst),

@@ -2,6 +2,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# register arrays as flops, word by word
+# synth's memory passes merge words and renumber their bits, so that the rtl check cannot pair the
+# netlist's registers with the RTL's. The exponent tables have no public name and stay memories.
+memory_collect
+memory_map {t:$mem_v2} {*/\*} %i
+
 # parallel-prefix carry chains and Booth multipliers, since ripple carries miss the core clock
 set synth_args [concat $::env(SYNTH_ARGS) -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
@@ -14,8 +20,9 @@ if {$::env(SYNTH_HIERARCHICAL)} {
 } else {
   # The softmax lanes are mapped one module at a time and flattened afterwards. Keeping the PE and
   # the requantizer lanes apart as well took placed setup from -42.7 to -24.0 ps, but with 11% more
-  # cells and 6.8% more area (runs/011_routable_placement.rst), so they are mapped flat.
-  setattr -mod -set keep_hierarchy 1 *csid_softmax_lane*
+  # cells and 6.8% more area (runs/011_routable_placement.rst), so they are mapped flat. The PE's
+  # operand copies are kept apart only so that they are not merged back into one register.
+  setattr -mod -set keep_hierarchy 1 *csid_softmax_lane* *csid_operand_copy*
   synth -flatten -run :fine {*}$synth_args
 }
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args

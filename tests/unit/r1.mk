@@ -23,7 +23,7 @@ $(R1_BUILD)/vectors/stamp: gen_unit_vectors.py ../../model/csid_model.py
 r1-vectors: $(R1_BUILD)/vectors/stamp
 
 R1_GATE := $(R1_RTL)/csid_clock_gate.sv $(R1_BUILD)/icg_cells.v
-R1_ARRAY := $(R1_RTL)/csid_pkg.sv $(R1_RTL)/csid_pe.sv $(R1_RTL)/csid_array.sv $(R1_GATE)
+R1_ARRAY := $(R1_RTL)/csid_pkg.sv $(R1_RTL)/csid_pe.sv $(R1_RTL)/csid_operand_copy.sv $(R1_RTL)/csid_array.sv $(R1_GATE)
 R1_REQUANT := $(R1_RTL)/csid_pkg.sv $(R1_RTL)/csid_requant_lane.sv $(R1_RTL)/csid_requant.sv $(R1_GATE)
 R1_SOFTMAX := $(R1_RTL)/csid_pkg.sv $(R1_RTL)/csid_softmax_lane.sv $(R1_RTL)/csid_softmax.sv $(R1_GATE)
 

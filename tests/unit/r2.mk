@@ -27,7 +27,7 @@ $(R2_BUILD)/vectors/stamp: gen_engine_vectors.py ../../model/csid_model.py ../..
 
 r2-vectors: $(R2_BUILD)/vectors/stamp
 
-R2_ENGINE := $(addprefix $(R2_RTL)/,csid_pkg.sv csid_clock_gate.sv csid_sram_256x64.sv csid_pe.sv csid_array.sv \
+R2_ENGINE := $(addprefix $(R2_RTL)/,csid_pkg.sv csid_clock_gate.sv csid_sram_256x64.sv csid_pe.sv csid_operand_copy.sv csid_array.sv \
   csid_requant_lane.sv csid_requant.sv csid_softmax_lane.sv csid_softmax.sv csid_sequencer.sv \
   csid_operand_router.sv csid_layer_writer.sv csid_engine.sv) $(R2_BUILD)/fakeram_256x64.v $(R2_BUILD)/icg_cells.v
 
