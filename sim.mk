@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG ?= signoff/csid.toml
 
-.PHONY: cases model-test unit bench mutants coverage xcheck xcheck-fails ci
+.PHONY: cases model-test unit bench mutants coverage xcheck xcheck-fails ci ci-function ci-layout
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -27,8 +27,17 @@ model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 
-ci: model-check unit xcheck
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+# The function checks and the flow through placement run side by side, the flow on FLOW_CPUS and
+# the checks on the cores that are left.
+CI_CORES ?= $(shell n=$$(nproc); echo $$(( n > 10 ? n - 8 : 2 )))
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function: model-check unit xcheck
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES)
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -44,10 +44,13 @@ export MACRO_HALO = 5
 
 # placement
 # At 0.88 the placer packed the logic into two thirds of the core, and detailed routing of run 010 left
-# 14,849 violations, most of them in 10 um bins over 70% cell area. A density of 0.80 with one site of
-# padding on each side of a cell left one such bin, against 48 at a plain 0.72, and its worst placed
-# setup was 51 ps better (runs/011_routable_placement.rst).
-export PLACE_DENSITY = 0.80
+# 14,849 violations, most of them in 10 um bins over 70% cell area. At 0.80 with one site of padding the
+# placement left the northwest corner and the east end empty, and the routability mode raised any lower
+# target back to about 0.77. A target of 0.66 without the routability mode spreads the cells over the
+# whole L, and with the new netlist it ended the tree stage at -6.2 ps against -27.3 ps at 0.80
+# (runs/012_spread_placement.rst).
+export PLACE_DENSITY = 0.66
+export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
@@ -70,10 +73,12 @@ export MACRO_CLOCK_LEAD = 70
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-# Repair after global routing runs one incremental route for each endpoint, and on this block its hold
-# pass went at 50 endpoints a minute over 4,514 endpoints. Setup and hold are repaired after the tree
-# and, at the end, by an ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup and hold are repaired again at global-route parasitics. With the scan chains stitched by clock
+# net and the placement estimates scaled to the extracted wires, the trial placed at 0.80 came to this
+# step at -20.7 ps with 354 failing endpoints, and the step ended at 0.0 ps and hold +10.0 ps in
+# 7.4 minutes (runs/012_spread_placement.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

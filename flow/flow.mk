@@ -20,7 +20,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts cts-closure cts-report route eco eco-route final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place place-report cts cts-closure cts-report route grt grt-report eco eco-route final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -64,8 +64,16 @@ cts-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_cts.tcl RUN_LOG_NAME_STEM=4_2_report_cts
 
 route: cts
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
+	$(MAKE) grt
+	$(ORFS) do-5_2_route do-5_3_fillcell
 	$(MAKE) eco
+
+grt:
+	$(ORFS) do-5_1_grt
+	$(MAKE) grt-report
+
+grt-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_grt.tcl RUN_LOG_NAME_STEM=5_1_report_grt
 
 # setup and hold repair on the routed database, whose result the later stages take as the route's
 eco:
@@ -96,7 +104,7 @@ views:
 		$(RESULTS)/csid.lef $(RESULTS)/csid_slow.lib $(RESULTS)/csid_fast.lib
 
 early:
-	signoff run signoff/csid.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/csid.toml --early $(RESULTS)/3_place.odb --out build/signoff/csid_early
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb \

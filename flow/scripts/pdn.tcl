@@ -13,11 +13,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 
 # chip grid on M8 and M9
 # Bumps stand on a 50 um pitch, VDD at (12.5, 12.5) and VSS at (37.5, 37.5) in every 50 um square of the die.
-# Two M9 straps of each rail run under every 16 um bump pad, 4 um either side of its centre.
+# Four M9 straps of each rail run under every 16 um bump pad, 2 and 6 um either side of its centre.
+# With two straps of 1.6 um and M8 straps on a 12.5 um pitch, VSS dropped 2.25% at the activation arm's
+# east end, and M9 and M8 with their vias took about half of the grid's loss. Straps are kept under
+# the deck's 2 um width limit.
 set core_x [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
-foreach {net centre} {VDD 8.5 VDD 16.5 VSS 33.5 VSS 41.5} {
-  add_pdn_stripe -grid core -layer M9 -nets $net -width 1.6 -pitch 50 -offset [expr {$centre - $core_x}]
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.225 -pitch 6.25 -offset 2.0
+foreach {net bump} {VDD 12.5 VSS 37.5} {
+  foreach side {-6 -2 2 6} {
+    add_pdn_stripe -grid core -layer M9 -nets $net -width 1.9 -pitch 50 -offset [expr {$bump + $side - $core_x}]
+  }
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
