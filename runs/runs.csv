@@ -34,3 +34,11 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 011_chains_by_clock_net,cts,0.1,0.0,9.2,,,,39eacd6
 011_chains_by_clock_net,grt,-49.9,-10868.4,-1.0,0,,,39eacd6
 011_untangled_hold_chains,route,,,,0,6307,,671bbe9
+012_density_080,place,-85.3,-6366.0,-12.1,,,,e4950ff
+012_density_080,cts,0.0,0.0,8.9,,,,e4950ff
+012_density_080,grt,-4.0,-13.9,4.5,0,,,e4950ff
+012_density_072,place,-111.3,-9496.8,-12.2,,,,e4950ff
+012_density_066_routability,place,-111.3,-9496.8,-12.2,,,,e4950ff
+012_spread_placement,place,-80.5,-3232.0,-12.1,,,21388,e4950ff
+012_spread_placement,cts,-4.8,-7.4,10.0,,,,e4950ff
+012_spread_placement,grt,-1.2,-4.9,3.3,0,,22558,e4950ff

@@ -1,0 +1,125 @@
+012 Spread placement, calibrated parasitics and repair at global route
+======================================================================
+
+Run 011 left a placement that used about two thirds of the L, a closure
+stage that ended near zero at placement parasitics and 50 ps short at global
+routing, and a detailed route that took an hour and 38 GB a pass. This run
+attacked the four causes one by one: the PE operand broadcast in the RTL,
+the optimism of the placement estimates, the placement density, and the
+supply grid above the routing layers. Each idea was judged at placement, the
+tree or global routing before the database was routed.
+
+Column operand copies
+---------------------
+
+The largest group of endpoints between -40 and -50 ps at the global route of
+run 011 were PE product registers, each column's operand register driving
+the multipliers of eight PEs. Detailed routing also warned about these
+nets::
+
+    [WARNING DRT-0120] Large net net39633 has 149 pins which may impact routing performance.
+
+Each PE now has its own copy of the column operand register (module
+``csid_operand_copy``, loaded by the column's gated clock in the same cycle
+as the single register was). Yosys merges equal registers whatever their
+``keep`` attribute, so the module is mapped on its own and flattened
+afterwards. The same synthesis maps the named register arrays word by word
+ahead of ``synth``, for the rtl check. The unit testbenches, the testbench
+(7,412 cycles a report), coverage (99.3% of lines, 97.6% of branches) and
+mutants (30 of 30, 17 of 20) pass. One mutant that the command proved
+equivalent before, the reset term of a column's operand clock gate, now
+survives because its proof over eight copies was undecided. It is listed in
+the verification document. The netlist has 103,320 cells and 18,971 um2.
+
+Placement parasitics
+--------------------
+
+Run 011's closure stage ended at +0.1 ps at placement parasitics and global
+routing then gave -49.9 ps. On run 010's routed database, with the
+extracted parasitics of its sign-off run, the 1,200 worst endpoints were
+compared against the placement estimate at scaled wire resistance and
+capacitance (a script of its own, 1 thread):
+
+=========== ============== ============== ================================
+Scale       WNS            TNS            mean slack, estimate - extracted
+=========== ============== ============== ================================
+extracted   -125.2 ps      -9,155 ps
+1.00        -66.1 ps       -196 ps        +32.2 ps
+1.15        -99.1 ps       -2,887 ps      +12.0 ps
+1.30        -133.2 ps      -14,860 ps     -9.3 ps
+1.45        -203.8 ps      -37,277 ps     -31.4 ps
+=========== ============== ============== ================================
+
+The flow's layer file now scales the signal wire estimate by 1.2, which
+leaves the mean within about 4 ps. Run 010's route was not converged, so its
+extracted wires carry some detours.
+
+Placement density
+-----------------
+
+The new netlist was placed four ways from the same floorplan (3 or 2 threads
+each), with the calibrated estimates and with less M2 to M4 capacity in
+global routing (0.50, 0.40 and 0.30 against the platform's 0.25). The
+routability mode raised the lower targets back to 0.77 on its own
+(``GPL-0057 Target density at minimum routing congestion: 0.7679``), so the
+trials at 0.72 and 0.66 gave the same placement. Without the mode, 0.66
+spread the cells over the whole L, the northwest corner and the east end
+included, and had the better timing:
+
+================================= ============ ============ ============ ============
+Figure                            0.80         0.72         0.66         0.66, no
+                                                                         routability
+================================= ============ ============ ============ ============
+placed setup WNS                  -85.3 ps     -111.3 ps    -111.3 ps    -80.5 ps
+placed setup TNS                  -6.37 ns     -9.50 ns     -9.50 ns     -3.23 ns
+placed bins 60-70 / 70-80%        96 / 1       41 / 0       41 / 0       54 / 0
+hold buffers of the tree stage    5,122        4,917        stopped      3,747
+setup after the tree              -27.3 ps                               -6.2 ps
+setup after the closure stage     0.0 ps                                 -4.8 ps
+hold after the closure stage      +8.9 ps                                +10.0 ps
+bins 70-80% after the tree        48                                     14
+register skew, SS / FF            108.2 / 57.2                           108.5 / 82.6
+setup at global route, repaired   -4.0 ps                                -1.2 ps
+setup TNS there                   -13.9 ps                               -4.9 ps
+hold at global route              +4.5 ps                                +3.3 ps
+bins 70-80% at global route       51 (1 over)                            16
+global route wirelength           883,063 um                             921,636 um
+================================= ============ ============ ============ ============
+
+The trials at 0.72 and 0.66 with the routability mode were stopped in the
+tree stage, since their placements were the same and the trial without the
+mode was ahead of them. The flow now places at 0.66 without the routability
+mode (commit e4950ff).
+
+Repair at global-route parasitics
+---------------------------------
+
+The flow had skipped the repair after global routing, since its hold pass
+went at 50 endpoints a minute over 4,514 endpoints in run 009. With the scan
+chains stitched by clock net and the calibrated estimates, the trial at 0.80
+reached it at -20.7 ps with 354 failing endpoints, and it took 7.4 minutes::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -20.747 |    -1277.8 |    -2783.2 |    354 |
+    final |       6 |     341 |      145 |      6 |    44 |    +0.1% |    0.017 |        0.0 |        0.0 |      0 |
+    [INFO RSZ-0032] Inserted 561 hold buffers.
+    Took 445 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+
+At 0.66 the step took 6.7 minutes and 440 hold buffers. It is now part of
+the flow. Against run 011, detailed routing now starts at -1.2 ps in place
+of -49.9 ps.
+
+The supply grid
+---------------
+
+Run 010's VSS drop of 2.25% peaked at ``u_abank3``, at the activation arm's
+east end. The VSS bumps that lie wholly over the L are nine against
+eighteen for VDD, and the nearest to that corner stand about 50 um away, so
+the current runs sideways through the chip grid. Weighting each segment of
+the sign-off run's current map by its resistance put 24% of the grid's loss
+in M9, 10% in M8 and 17% in their vias, and the rest in the vias and straps
+of M5 to M7. M8 and M9 lie above the routing layers, so they can grow
+without touching placement or routing: four M9 straps of 1.9 um now run
+under each bump pad in place of two of 1.6 um, and M8 straps of 1.9 um stand
+on a 6.25 um pitch in place of 1.6 um on 12.5 um. The deck allows M8 up to
+2 um. The placement from the new floorplan was the same, cell for cell
+figure for figure, as that of the 0.66 trial on the old grid.
