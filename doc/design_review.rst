@@ -36,7 +36,8 @@ First review
        finish together and drain as one word.
      - RTL assertion of at most 10 cycles at every layer boundary, over
        ``test=workload``; placed timing of the broadcast stage
-     - assertion held in every bench run; placed timing pending
+     - assertion held in every bench run; routed setup met at SS with
+       +12.7 ps in the sign-off run of run 012
    * - R2
      - A registered ``eig_ready`` told the output stage of a transfer one
        cycle late, so a beat was sent twice or lost when the precoder
@@ -127,7 +128,9 @@ First review
        report input, softmax and formatter north of the activation arm.
      - the floorplan check's density by region on the placed design, and
        the placed layout picture
-     - open
+     - run 012 places at 0.66 over the whole L, with every 10 um bin under
+       70% cell area and 16 bins at 70 to 80% after repair at global
+       route; the units are not held to their bands by regions
    * - R11
      - The unit estimates were low, near 61,000 cells at 4 columns.
      - minor
@@ -141,7 +144,8 @@ First review
      - Macro input hold is tracked as its own budget from clock tree
        synthesis on.
      - hold at FF on macro pins in every report from the clock tree on
-     - not run
+     - met on every macro pin in the sign-off run of run 012, routed with
+       extracted parasitics
 
 Second set of cases
 -------------------

@@ -123,3 +123,108 @@ under each bump pad in place of two of 1.6 um, and M8 straps of 1.9 um stand
 on a 6.25 um pitch in place of 1.6 um on 12.5 um. The deck allows M8 up to
 2 um. The placement from the new floorplan was the same, cell for cell
 figure for figure, as that of the 0.66 trial on the old grid.
+
+Detailed route
+--------------
+
+The route was started with six passes (``DETAILED_ROUTE_END_ITERATION=5``,
+8 threads) and stopped after 17 minutes, when the first pass was on course to
+take 40 minutes and six passes would not have left time for the sign-off
+run in the session. It was started again with two passes. The first pass
+took 39 minutes and ended at 33,183 violations, against 44,880 for run 011
+and 66,591 for run 010, and the second took 56 minutes (peak 38.4 GB)::
+
+    [INFO DRT-0199]   Number of violations = 3575.
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0     75      0     25      0      7      0      1      0
+    EOL                  0    264     19      0     17      0      0      0      1      0      0
+    Metal Spacing       53     95    457      0     52      0     11      0      2      0      1
+    Recheck             20    488    349      0     36      0      0      0      0      0      0
+    Short                0    109      8      0      4      0      2      0      1      0      0
+    eolKeepOut           0   1323     89      0     59      0      0      0      6      0      0
+
+============================ ============ ============ ============
+Violations                   run 010      run 011      run 012
+============================ ============ ============ ============
+after the first pass         66,591       44,880       33,183
+after the second pass        14,849       6,307        3,575
+============================ ============ ============ ============
+
+Most of what is left is again end-of-line keep-out on M2 next to pins.
+The memory of the router did not follow the violations: it rose to 24 GB
+within the first fifth of the first pass, as in runs 010 and 011.
+
+.. image:: 012_routed.png
+   :width: 480
+   :alt: routed layout of run 012, M1 to M5
+
+The routed picture (``scripts/gds_picture.py`` on the final GDS, M1 to M5
+only) shows the wiring over the whole L.
+
+Sign-off run
+------------
+
+The database after two passes went through fill and the finishing stage
+directly, without the routed ECO stage (``make eco``), which was left out for
+time. The views were written beside the sign-off run, one corner a session.
+``signoff run signoff/csid.toml --record -j 8`` took 45 minutes::
+
+    FAIL  rtl          7 of 8 items passed, 2595 s
+            fail pending/*: nothing fails under the pending row csid:rtl: remove the row
+    FAIL  ir           2 of 3 items passed, 1438 s
+            fail pending/*: nothing fails under the pending row csid:ir: remove the row
+    OPEN  slack        30 of 36 items passed, 758 s
+            fail hold/func/SS: -0.005022 ns (at least 0), scan_in[8] to u_ring.line_data[1][7]$_DFF_P_/SI; 1 of 34273 endpoints miss
+    OPEN  clocks       13 of 16 items passed, 1233 s
+            fail port_skew/func/SS/clk: 0.04508 ns (at most 0.04445), u_engine.u_softmax.g_lane[0].u_lane.product[35]$_DFFE_PP_/CLK at 0.3865, mean 0.4316
+            fail slew/func/TT: 153.25 ps (at most 60), u_engine.u_array.drain_data[91]$_DFFE_PP_/CLK; 41 of 16585 pins over
+    OPEN  electrical   12 of 13 items passed, 753 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[8]
+    OPEN  lvs          6 of 7 items passed, 331 s
+            fail shorts: 111 shorts
+    SIGNOFF FAIL csid (not signed off): 20 passed; failed: rtl, ir; open: routing, drc, lvs, slack, clocks, electrical
+
+The two failures are pending rows with nothing left under them: the rtl
+check now pairs every register with the register arrays mapped word by word,
+and the grid passes its drop limit. Both rows were taken out of
+``signoff/pending``.
+
+================================ ==================== ====================
+Figure                           run 010              run 012
+================================ ==================== ====================
+setup WNS at SS, routed          -125.2 ps            +12.7 ps
+hold WNS, routed                 -56.3 ps (FF)        -5.0 ps (SS), one
+                                                      endpoint
+router violations                12,893               3,575
+DRC rules over a stock block     13                   5 (26 markers)
+LVS shorts                       836                  111
+VSS / VDD static drop            2.25% / 1.50%        1.62% / 0.94%
+port register skew, SS           44.6 ps              45.1 ps
+clock-pin slew at TT             102.9 ps, 46 pins    153.3 ps, 41 pins
+slew and capacitance             369 pins over        none over
+power at TT                      66.9 mW              67.1 mW
+cell area                        17,415 um2           16,802 um2
+================================ ==================== ====================
+
+The one hold miss is the first flop of the ring clock's scan chain, which
+``scan_in[8]`` reaches with no input buffer. The port was not buffered in
+any stage from placement on, and the same port fails the port-buffer item of
+the electrical check. The early port register is a softmax product register
+on a short clock-gate subtree, and the slow clock pins are the array's
+drain registers behind their single clock gate. None of these was repaired,
+since the routed ECO stage was not run.
+
+The project's own checks on the final database (``make scan-shift-fails``
+with the final database, ``xcheck``, ``xcheck-fails``, ``check-floorplan``,
+``check-floorplan-fails``, ``vt-mix-fails``, 3 threads) passed and caught
+their bad inputs::
+
+    SCAN PASS 2288 bits checked
+    scan-shift-fails: caught
+    XCHECK PASS
+    xcheck-fails: caught
+    check_floorplan: 0 failures
+    vt_mix: 129665 cells, SLVT 6.4%, LVT 93.5%, RVT 0.1%
+
+Not run on this database: the routed ECO stage, further routing passes, and
+the leakage recovery.

@@ -42,3 +42,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 012_spread_placement,place,-80.5,-3232.0,-12.1,,,21388,e4950ff
 012_spread_placement,cts,-4.8,-7.4,10.0,,,,e4950ff
 012_spread_placement,grt,-1.2,-4.9,3.3,0,,22558,e4950ff
+012_spread_placement,route,12.7,0.0,-5.0,0,3575,16802,e4950ff
