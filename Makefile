@@ -1,4 +1,5 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/recover.mk
 include sim.mk

@@ -228,3 +228,26 @@ their bad inputs::
 
 Not run on this database: the routed ECO stage, further routing passes, and
 the leakage recovery.
+
+Leakage recovery trial
+----------------------
+
+The recovery ECO (``make recover``, ``flow/scripts/vt_recover.tcl``) swaps
+cells to their RVT twins of the same footprint in batches of 2,000, in order
+of slack, and sends a swap back when a pin that it touches falls under 10 ps
+of setup or 5 ps of hold slack, when an endpoint under the margin gets worse,
+or when a slew or capacitance violation appears. Cells on clock nets keep
+their masters. It was tried on run 010's routed database with that run's
+extracted parasitics (3 threads, 9.5 minutes)::
+
+    recover: end, RVT 31.0% of 138,272 cells, SLVT 8.6%, setup WNS -125.2 ps, hold WNS -56.3 ps
+    recover: 38,410 cells swapped to RVT in 551 s
+
+``signoff run signoff/csid_recovered.toml --only timing,frozen`` on the
+result found no endpoint worse in any mode or corner and nothing changed
+that the frozen table keeps. TT leakage of the standard cells fell from
+286.4 to 266.6 uW. 16,396 of the swaps are TIELO cells that drive nothing,
+about one for each scan flop. Where the flow leaves them has not yet been
+traced. Without them the RVT share is 21.7%. Those
+cells serve no function and are to be removed from the flow before the
+recovery is applied to run 012's database, which was not done here.
