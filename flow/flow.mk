@@ -97,11 +97,15 @@ gds: final
 # hand-off views: GDS, netlist, SPEF and SDC come from the final stage; LEF and Liberty
 # are written here, one corner a session, since with both corners loaded the fast view
 # takes the slow clock-to-output
+# takes the abstract's obstructions to the L, and writes each mode's SDC
 views:
 	$(ORFS) do-generate_abstract CORNERS=slow
 	$(ORFS) do-generate_abstract CORNERS=fast
-	ls -l $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
-		$(RESULTS)/csid.lef $(RESULTS)/csid_slow.lib $(RESULTS)/csid_fast.lib
+	$(PYTHON) scripts/lef_outline.py $(RESULTS)/csid.lef $(RESULTS)/6_final.def
+	SDC_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=6_3_mode_sdc_func
+	SDC_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=6_3_mode_sdc_shift
+	ls -l $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/csid_func.sdc \
+		$(RESULTS)/csid_shift.sdc $(RESULTS)/csid.lef $(RESULTS)/csid_slow.lib $(RESULTS)/csid_fast.lib
 
 early:
 	signoff run signoff/csid.toml --early $(RESULTS)/3_place.odb --out build/signoff/csid_early
@@ -132,11 +136,13 @@ flow-clean:
 
 # the whole level from a clean checkout to GDS and the views, then the sign-off command and the
 # project's own checks on the final database
-signoff: final views
+signoff: final
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) scan-shift-fails PLACED_ODB=$(RESULTS)/6_final.odb
 	$(MAKE) xcheck xcheck-fails check-floorplan check-floorplan-fails vt-mix-fails
 	$(PYTHON) scripts/vt_mix.py $(RESULTS)/6_final.odb
+	$(MAKE) signoff-recovered
 
 # one stage alone, restarted from the saved database of the stage before it
 stage-%:

@@ -74,11 +74,12 @@ proc onward_slack {cells} {
 
 # port registers keep the tree's arrival, to stay within the port skew bound
 # Only the data ports count. Scan enable, test mode and the resets reach nearly every register while
-# they are left free in the flow's constraints.
+# they are left free in the flow's constraints. The scan inputs and outputs count: the sign-off took the
+# last register of scan chain 2 for a port register and found it 45.1 ps early in run 012.
 proc port_registers {} {
   set registers [dict create]
   set inputs {}
-  foreach port [get_ports {rpt_* wld_* eig_* ring_in_*}] {
+  foreach port [get_ports {rpt_* wld_* eig_* ring_in_* scan_in*}] {
     if {[get_property $port direction] eq "input"} {
       lappend inputs $port
     }
@@ -88,9 +89,7 @@ proc port_registers {} {
   foreach path [find_timing_paths -corner slow -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [get_full_name [get_property $path endpoint]]
   }
-  # the scan outputs leave the last register of each chain, which has no port budget
-  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_out*]
-  foreach path [find_timing_paths -corner slow -path_delay max -to [get_ports $outputs] -group_path_count 100000 -endpoint_path_count 20] {
+  foreach path [find_timing_paths -corner slow -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 20] {
     lappend pins [get_full_name [get_property $path startpoint]]
   }
   foreach pin $pins {
@@ -173,6 +172,8 @@ proc balance_port_registers {buffer target max_stages} {
     set earliest [tcl::mathfunc::min {*}[lmap cell $cells {clock_arrival_ps $cell}]]
     while {$stage < $max_stages && $mean - $earliest > $target} {
       set net_name [add_clock_stage $buffer port_skew $net_name $cells]
+      # the arrivals are read from the timing graph, which only a timing query brings up to date
+      sta::worst_slack_cmd max
       set earliest [tcl::mathfunc::min {*}[lmap cell $cells {clock_arrival_ps $cell}]]
       incr inserted
       incr stage
@@ -180,6 +181,18 @@ proc balance_port_registers {buffer target max_stages} {
     incr moved [llength $cells]
   }
   puts [format "closure: %d early port registers, %d buffers, register mean %.1f ps" $moved $inserted $mean]
+  set arrivals {}
+  dict for {cell flag} [port_registers] {
+    if {![string match *DF* [get_property [get_cells $cell] ref_name]]} continue
+    set arrival [clock_arrival_ps $cell]
+    if {$arrival ne {}} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals]} {
+    puts [format "closure: port registers from %.1f to %+.1f ps about the mean" \
+      [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  }
   return $inserted
 }
 

@@ -1,6 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_edit.odb 5_1_grt.sdc
 
+# The router is given the changed database with every signal wire removed and the guides kept. Run on
+# the routed wires as they were, its first pass took as long as a full one and then crashed in its
+# connectivity check (run 013), so ECO_ROUTE_KEEP_WIRES = 1 keeps them only on request.
+if {![env_var_equals ECO_ROUTE_KEEP_WIRES 1]} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: wires of $removed nets removed ahead of detailed routing"
+}
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

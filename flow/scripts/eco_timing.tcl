@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/scripts/closure.tcl
+source $::env(FLOW_DIR)/scripts/eco_fixes.tcl
 set ::closure_estimates 0
 read_tree_constraints
 
@@ -20,6 +21,10 @@ report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $::e
 remove_fillers
 global_route -start_incremental
 set before [instance_state]
+
+remove_dangling_ties
+buffer_bare_inputs BUFx2_ASAP7_75t_L
+relocate_leaf_drivers 30
 
 # slew and capacitance on the routed wires
 repair_design_helper

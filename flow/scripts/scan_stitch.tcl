@@ -177,22 +177,38 @@ proc stitch {flops index clock file} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
 
-  # the chain starts behind the input buffer, if the port has one
+  # the chain starts behind the input buffer
+  # The scan inputs have no loads in the netlist, so the flow's port buffering passes them by: a buffer is
+  # placed at the pin here (run 012 left scan_in[8] bare, and it failed hold and the port buffer check).
   set previous [$scan_in getNet]
   set loads [$previous getITerms]
+  set buffer "NULL"
   if {[llength $loads] == 1} {
     set buffer [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-      set previous [output_net $buffer]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      set buffer "NULL"
     }
   }
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+    set box [$scan_in getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+  }
+  set previous [output_net $buffer]
 
   set position 0
   foreach name $flops {
     set inst [$block findInst $name]
     set scan_input [$inst findITerm SI]
+    set tied [$scan_input getNet]
     $scan_input disconnect
     $scan_input connect $previous
+    # the floorplan gave each tied scan input a tie cell of its own, which now drives nothing
+    drop_if_unloaded $tied
     set output [$inst findITerm QN]
     set previous [$output getNet]
     if {$previous eq "NULL"} {
@@ -235,17 +251,45 @@ set ring_chain [split_chains [scan_units [scan_cells ring_clk]] 1 $band]
 stitch [lindex $ring_chain 0] 8 ring_clk $file
 close $file
 
-# every flop must now be on a chain
+# every flop must now be on a chain, with no tie cell on its scan input, and no tie cell left without loads
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+drop_if_unloaded [$block findNet scan_tie_lo]
 set loose {}
+set dead {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq [$block findNet scan_tie_lo]} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] && [tie_driven [[$inst findITerm SI] getNet]]} {
     lappend loose [$inst getName]
+  }
+  if {[string match TIE* $master]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+      }
+    }
+    if {$loads == 0} {
+      lappend dead [$inst getName]
+    }
   }
 }
 if {[llength $loose]} {
   error "scan: [llength $loose] flops on no chain, such as [lrange $loose 0 4]"
 }
-drop_if_unloaded [$block findNet scan_tie_lo]
+if {[llength $dead]} {
+  error "scan: [llength $dead] tie cells drive nothing, such as [lrange $dead 0 4]"
+}
+global_connect
 
 source $::env(FLOW_DIR)/scripts/check_supply.tcl
 source $::env(FLOW_DIR)/scripts/check_timing.tcl
