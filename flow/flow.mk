@@ -20,7 +20,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts cts-closure cts-report route grt grt-report eco eco-route final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place place-report cts cts-closure cts-report route grt grt-report eco eco-route eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -82,7 +82,13 @@ eco:
 
 eco-route:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	cp $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_route.odb
+	$(MAKE) eco-swap
+
+# Vt swaps within the footprints for what the routed parasitics still miss
+eco-swap:
+	SWAP_INPUT=5_5_eco_route.odb SWAP_OUTPUT=5_7_setup_swap.odb \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/setup_swap.tcl RUN_LOG_NAME_STEM=5_7_setup_swap
+	cp $(RESULTS)/5_7_setup_swap.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 final: route

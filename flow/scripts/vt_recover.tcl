@@ -390,6 +390,9 @@ while {$next < [llength $ranked] && ([share $counts R] < $rvt_target || [share $
 # no endpoint worse than at the start
 # Every batch left the endpoints under a margin as they were or better, so the worst slack and the
 # total negative slack can only have improved, or stayed above the margin.
+# the worst slack that incremental timing keeps after some 30,000 swaps read -1447 ps where the
+# paths read -65 ps, so the end state is timed afresh
+sta::delays_invalid
 set end [timing_state]
 report_state end $counts $end
 set worse {}
@@ -416,6 +419,8 @@ if {[dict get $end mean] ne [dict get $start mean]} {
   lappend worse "register mean [dict get $end mean], was [dict get $start mean]"
 }
 if {[llength $worse]} {
+  report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap input_pins} -digits 1
+  report_checks -path_delay max -corner fast -group_path_count 1 -fields {slew cap input_pins} -digits 1
   error "recover: the swaps left timing worse than at the start: [join $worse {; }]"
 }
 if {[share $counts R] < $rvt_target} {

@@ -1,0 +1,222 @@
+# Timing misses left by the routed ECO are mended by Vt swaps within the cells' footprints, so the
+# wires stand as routed. Run 013's hold repair put RVT delay cells on the wld_valid input path at
+# global-route parasitics, and routed they missed setup by 67 ps and drove 352 ps slews.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(SWAP_INPUT)
+if {[env_var_exists_and_non_empty SWAP_SPEF]} {
+  read_spef -corner slow $::env(SWAP_SPEF)
+  read_spef -corner fast $::env(SWAP_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_7_setup_swap.spef
+  read_spef $::env(RESULTS_DIR)/5_7_setup_swap.spef
+}
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
+set hold_margin 5.0
+
+proc report_state {label} {
+  puts [format "swap: %s, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF and %.1f ps at SS" $label \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+}
+
+# faster twins of the same footprint and pins, fastest last
+proc faster_twins {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavor]} {
+    return {}
+  }
+  set order {R L SL}
+  set twins {}
+  foreach other [lrange $order [expr {[lsearch $order $flavor] + 1}] end] {
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$other]
+    if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
+      lappend twins $twin
+    }
+  }
+  return $twins
+}
+
+proc hold_at {inst} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    foreach corner {fast slow} {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# combinational cells behind a pin, back to the registers and ports, nearest first
+proc fanin_cells {pin_name depth} {
+  set nets [list [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]]
+  set found {}
+  set seen [dict create]
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[dict exists $seen [$driver getName]] || [[$driver getMaster] isSequential]} continue
+        dict set seen [$driver getName] 1
+        lappend found [$driver getName]
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set start [dict create hold [worst_slack -min -corner fast]]
+report_state start
+set ends {}
+foreach path [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach entry $ends {
+  puts [format "swap: missed %.1f ps at %s" [lindex $entry 1] [lindex $entry 0]]
+}
+
+# the delay cells in each failing endpoint's fan-in, then the rest of its combinational cells
+set swapped 0
+foreach entry $ends {
+  set endpoint [get_pins [lindex $entry 0]]
+  set cone [fanin_cells [lindex $entry 0] 12]
+  set delay_cells [lsearch -all -inline -glob $cone hold*]
+  set other_cells [lsearch -all -inline -not -glob $cone hold*]
+  foreach name [concat $delay_cells $other_cells] {
+    if {[get_property $endpoint slack_max] >= 0} break
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} continue
+    set original [$inst getMaster]
+    foreach twin [faster_twins $inst] {
+      set setup_before [get_property $endpoint slack_max]
+      $inst swapMaster $twin
+      if {[worst_slack -min -corner fast] < min([dict get $start hold], 0) - 0.005 || [hold_at $inst] < $hold_margin
+          || [get_property $endpoint slack_max] <= $setup_before} {
+        $inst swapMaster $original
+        break
+      }
+      set original $twin
+      incr swapped
+    }
+  }
+  puts [format "swap: %s now %.1f ps" [lindex $entry 0] [get_property $endpoint slack_max]]
+}
+# hold misses the other way, slower twins on the data path while its setup keeps the margin
+proc slower_twins {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavor]} {
+    return {}
+  }
+  set order {SL L R}
+  set twins {}
+  foreach other [lrange $order [expr {[lsearch $order $flavor] + 1}] end] {
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$other]
+    if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
+      lappend twins $twin
+    }
+  }
+  return $twins
+}
+
+set setup_margin 10.0
+set ends {}
+foreach path [find_timing_paths -corner fast -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  if {[get_property $path slack] < 0} {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
+foreach entry $ends {
+  set endpoint [get_pins [lindex $entry 0]]
+  foreach name [fanin_cells [lindex $entry 0] 6] {
+    if {[get_property $endpoint slack_min] >= $hold_margin} break
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set original [$inst getMaster]
+    foreach twin [slower_twins $inst] {
+      set hold_before [get_property $endpoint slack_min]
+      $inst swapMaster $twin
+      if {[worst_slack -max -corner slow] < 0
+          || [get_property $endpoint slack_max] < $setup_margin || [get_property $endpoint slack_min] <= $hold_before} {
+        $inst swapMaster $original
+        break
+      }
+      set original $twin
+      incr swapped
+    }
+  }
+  puts [format "swap: hold at %s from %.1f to %.1f ps" [lindex $entry 0] [lindex $entry 1] [get_property $endpoint slack_min]]
+}
+
+# slew over the limit behind a delay cell, a stronger twin of its driver
+proc slew_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators -no_line_splits -digits 4
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+foreach pin_name [slew_violators] {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set drivers {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers [$other getInst]
+    }
+  }
+  if {[$iterm isOutputSignal]} {
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst [lsort -unique $drivers] {
+    set original [$inst getMaster]
+    foreach twin [faster_twins $inst] {
+      set hold_before [worst_slack -min -corner fast]
+      $inst swapMaster $twin
+      if {[worst_slack -min -corner fast] < min($hold_before, 0) || [hold_at $inst] < $hold_margin} {
+        $inst swapMaster $original
+        break
+      }
+      set original $twin
+      incr swapped
+    }
+    puts "swap: slew at $pin_name, driver [$inst getName] now [[$inst getMaster] getName]"
+  }
+}
+puts "swap: [llength [slew_violators]] slew violations left"
+
+report_state end
+puts "swap: $swapped swaps"
+if {[worst_slack -max -corner slow] < 0} {
+  puts "swap: setup still missed"
+}
+odb::write_db [ord::get_db] $::env(RESULTS_DIR)/$::env(SWAP_OUTPUT)
