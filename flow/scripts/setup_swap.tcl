@@ -26,31 +26,36 @@ proc report_state {label} {
     [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 }
 
-# faster twins of the same footprint and pins, fastest last
-proc faster_twins {inst} {
+# twins of the same footprint along the given order of flavors, after the cell's own
+proc twins {inst order} {
   set master [$inst getMaster]
   if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavor]} {
     return {}
   }
-  set order {R L SL}
-  set twins {}
+  set found {}
   foreach other [lrange $order [expr {[lsearch $order $flavor] + 1}] end] {
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$other]
     if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
-      lappend twins $twin
+      lappend found $twin
     }
   }
-  return $twins
+  return $found
+}
+
+proc faster_twins {inst} {
+  return [twins $inst {R L SL}]
+}
+
+proc slower_twins {inst} {
+  return [twins $inst {SL L R}]
 }
 
 proc hold_at {inst} {
   set worst 1e30
   foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
-    foreach corner {fast slow} {
-      set slack [get_property $pin slack_min]
-      if {[string is double -strict $slack]} {
-        set worst [expr {min($worst, $slack)}]
-      }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
     }
   }
   return $worst
@@ -127,22 +132,6 @@ foreach entry $ends {
   puts [format "swap: %s now %.1f ps" [lindex $entry 0] [get_property $endpoint slack_max]]
 }
 # hold misses the other way, slower twins on the data path while its setup keeps the margin
-proc slower_twins {inst} {
-  set master [$inst getMaster]
-  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavor]} {
-    return {}
-  }
-  set order {SL L R}
-  set twins {}
-  foreach other [lrange $order [expr {[lsearch $order $flavor] + 1}] end] {
-    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$other]
-    if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
-      lappend twins $twin
-    }
-  }
-  return $twins
-}
-
 set setup_margin 10.0
 set ends {}
 foreach path [find_timing_paths -corner fast -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
