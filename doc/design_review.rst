@@ -36,8 +36,8 @@ First review
        finish together and drain as one word.
      - RTL assertion of at most 10 cycles at every layer boundary, over
        ``test=workload``; placed timing of the broadcast stage
-     - assertion held in every bench run; routed setup met at SS with
-       +12.7 ps in the sign-off run of run 012
+     - assertion held in every bench run; routed setup met at SS in the
+       sign-off runs of run 013, of ``csid`` and of the recovered database
    * - R2
      - A registered ``eig_ready`` told the output stage of a transfer one
        cycle late, so a beat was sent twice or lost when the precoder
@@ -144,8 +144,8 @@ First review
      - Macro input hold is tracked as its own budget from clock tree
        synthesis on.
      - hold at FF on macro pins in every report from the clock tree on
-     - met on every macro pin in the sign-off run of run 012, routed with
-       extracted parasitics
+     - met on every macro pin in the sign-off run of the recovered
+       database of run 013, routed with extracted parasitics
 
 Second set of cases
 -------------------

@@ -1,74 +1,416 @@
 Integration notes
 =================
 
-The baseband holds four instances of ``csid``, one per carrier. Each is a flat
-hard block with eight fakeram_256x64 SRAMs inside. This page lists what the
-chip must provide and what it can expect at the block's boundary. Ports,
-frames and registers are specified in the interface document.
+The baseband holds four instances of ``csid``, one for each carrier. Each
+instance is a flat ASAP7 hard block with eight fakeram_256x64 SRAMs, timed at
+889 ps at SS (0.63 V, 100 C) with hold also checked at FF. The database to be
+handed off is the leakage-recovered one of run 013 (release 1.0). The block
+is not signed off: its detailed route is not converged, and routing, DRC and
+LVS stay open. The measured figures on this page come from run 013 unless
+another run is named. The ports, frames,
+registers and reset behaviour are specified in Interface of csid.
 
-Clocks and resets
------------------
-
-=========== ========== ===================================================
-Clock       Period     Notes
-=========== ========== ===================================================
-clk         889 ps     core clock at SS, 0.63 V, 100 C
-ring_clk    4 ns       asynchronous to clk, shared along the ring
-both        10 ns      in the ``shift`` mode
-=========== ========== ===================================================
-
-Both resets are asynchronous active-low inputs and are synchronized inside.
-Both clocks must run while either reset is asserted, for the minimum lengths
-given in the interface. A core reset needs the cooperation of the three
-stream partners, which must drop their open frames on the same reset.
-
-Port timing
------------
-
-The block is timed with the budgets below, counted from the mean clock arrival
-at the block's registers. Every input is assumed driven by a
-BUFx4_ASAP7_75t_R and every output loaded with 4 fF.
-
-=============================== ========== ==========================================
-Ports                           Budget     Neighbour
-=============================== ========== ==========================================
-``rpt_*``                       356 ps     uplink control decoder, adjacent
-``wld_*``                       489 ps     model store, across the die
-``eig_*``                       311 ps     precoder, in the notch
-``ring_in_*``, ``ring_out_*``   1.8 ns     previous and next instance on the ring
-scan ports                      30%        of the 10 ns shift period
-=============================== ========== ==========================================
-
-``eig_ready`` is the only input that reaches logic beyond a capture register:
-it drives the load enable of the 66 output registers directly, so its budget
-binds.
-
-Pins and outline
+Outline and pins
 ----------------
 
-The block is an L, a 1.6:1 rectangle with its northeast quarter removed for the
-precoder's SRAM stack. The report and model ports are on the west edge
-(reports in the upper half, the model in the lower half), the eigenvector port
-on the two inner edges of the notch, and the clocks, resets, ring and scan
-ports on the south edge.
+The block is an L, a 1.6:1 rectangle with its northeast quarter removed for
+the SRAM stack of the precoder. The outline was fixed at RTL freeze
+(Purus-CSID plan, section Floorplan).
+
+=================== ======================================================
+Item                Value
+=================== ======================================================
+bounding box        289.440 x 180.900 um, origin at the lower left corner
+notch               144.720 x 90.450 um, from (144.720, 90.450) to the
+                    northeast corner
+die area            52,359.7 um2
+core margin         2.16 um
+=================== ======================================================
+
+The LEF written by ``make views`` gives the bounding box as the size of the
+macro. The abstract writer obstructs the whole box on every layer, so
+``make views`` cuts each obstruction to the two rectangles of the L
+(``scripts/lef_outline.py``, from the DIEAREA of the final DEF), and the
+notch is free in the LEF as in the GDS.
+
+Signal pins are fixed on the die edge, on M4 along the west edge and the west
+side of the notch, and on M5 along the south edge and the south side of the
+notch. The north and east edges carry no pins. The floorplan script computes
+the positions from the outline, and the leakage recovery keeps them. The
+table gives the pin centres of run 012, which run 013 keeps, in um from the
+lower left corner.
+
+===================== ===== ================================================ =====================
+Edge                  Layer Ports, in order along the edge                   Centres
+===================== ===== ================================================ =====================
+west, upper quarter   M4    ``rpt_data[0]`` (top) to ``rpt_data[63]``,       y 137.772 to 178.428
+                            ``rpt_last``, ``rpt_ready``, ``rpt_valid``
+west, lower half      M4    ``wld_data[0]`` (top) to ``wld_data[63]``,       y 2.796 to 87.660
+                            ``wld_last``, ``wld_ready``, ``wld_valid``
+notch, west side      M4    ``eig_data[0]`` (bottom) to ``eig_data[31]``,    y 138.060 to 178.140
+(x 144.720)                 ``eig_last``, ``eig_ready``, ``eig_valid``
+notch, south side     M5    ``eig_data[32]`` (west) to ``eig_data[63]``      x 147.468 to 184.140
+(y 90.450)
+south, west half      M5    ``scan_en``, ``scan_in[0]`` to ``scan_in[8]``,   x 14.988 to 121.884
+                            ``scan_out[0]`` to ``scan_out[8]``,
+                            ``test_mode``
+south, near centre    M5    ``clk``, ``rst_n``                               x 133.740, 135.708
+south, east half      M5    ``ring_clk``, ``ring_in_data[0]`` to             x 167.340 to 266.844
+                            ``ring_in_data[7]``, ``ring_in_valid``,
+                            ``ring_out_data[0]`` to ``ring_out_data[7]``,
+                            ``ring_out_valid``, ``ring_rst_n``
+===================== ===== ================================================ =====================
+
+Signals use M1 to M7. M8 and M9 carry only the supply straps described under
+Power.
+
+Clocks and port timing
+----------------------
+
+``clk`` drives the whole datapath. ``ring_clk`` drives the ring framing, the
+ring delay line and the ring side of the two FIFOs to the core. The crossings
+between the two clocks lie inside the block (Gray-coded FIFO pointers and
+two-stage synchronizers), and the chip needs no phase relation between the
+clocks in functional operation.
+
+=========== ========== =====================================================
+Clock       Period     Use
+=========== ========== =====================================================
+clk         889 ps     core clock, functional mode
+ring_clk    4 ns       configuration ring, asynchronous to ``clk``
+both        10 ns      scan shift, the two clocks in phase
+=========== ========== =====================================================
+
+Both clocks are timed with 27 ps of setup and 8 ps of hold uncertainty and 5%
+on-chip variation on cells and wires. The SRAMs have a typical-only Liberty
+view and are derated by 10% instead.
+
+The budgets below are delays outside the block. They count from the mean
+arrival of the named clock at the registers of the block, at both corners,
+and the minimum delay outside is zero. Each input is taken as driven by a
+BUFx4_ASAP7_75t_R and each output as loaded with 4 fF.
+
+====================================== ========== ========== =================================
+Ports                                  Clock      Budget     Neighbour
+====================================== ========== ========== =================================
+``rpt_valid``, ``rpt_data``,           clk        356 ps     uplink control decoder, adjacent
+``rpt_last`` in, ``rpt_ready`` out
+``wld_valid``, ``wld_data``,           clk        489 ps     model store, across the die
+``wld_last`` in, ``wld_ready`` out
+``eig_valid``, ``eig_data``,           clk        311 ps     precoder, in the notch
+``eig_last`` out, ``eig_ready`` in
+``ring_in_*`` in, ``ring_out_*`` out   ring_clk   1.8 ns     previous and next instance
+``scan_in[7:0]``, ``scan_out[7:0]``    clk        266.7 ps   30% of 889 ps
+``scan_in[8]``, ``scan_out[8]``        ring_clk   1.2 ns     30% of 4 ns
+all ports, shift mode                  as below   3 ns       30% of 10 ns
+====================================== ========== ========== =================================
+
+In the shift mode the report, model, eigenvector and core scan ports count
+from ``clk``, and the ring ports and ``scan_in[8]`` and ``scan_out[8]`` from
+``ring_clk``. ``scan_en`` and ``test_mode`` are static. They are held low in
+functional operation and high during shift, and sign-off times each mode with
+them set to those values. ``rst_n`` and ``ring_rst_n`` are asynchronous and
+have no budget outside. Inside, each is bounded at 889 ps from its pin to the
+registers that it reaches.
+
+``eig_ready`` is the only input that reaches logic beyond a capture register.
+It drives the load enable of the 66 output registers directly, and its budget
+binds. The eigenvector outputs are driven straight from registers.
+
+Sign-off holds each register on a port path within 44.45 ps (5% of the
+period) of the mean clock arrival at each corner. A budget counted from the
+mean is therefore off by at most that much at any port register.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is taken
+through a two-stage synchronizer in each clock domain that it resets, and the
+registers reset synchronously, so both clocks must run while a reset is
+asserted. The minimum lengths cover the synchronizer stages, one port stage
+and the copy of the reset that is synchronized into the other clock.
+
+=========== ============================================== ===========================================
+Reset       Clears                                         Minimum length, both clocks running
+=========== ============================================== ===========================================
+rst_n       the core, its registers, the open frames on    18 ``clk`` cycles and 4 ``ring_clk`` cycles
+            the three streams, both sides of the ring
+            FIFOs
+ring_rst_n  the ring framing and delay line, both sides    4 ``ring_clk`` cycles
+            of the ring FIFOs
+=========== ============================================== ===========================================
+
+The core keeps running through a ring reset. A core reset abandons the open
+frames on ``rpt_``, ``wld_`` and ``eig_``. The uplink control decoder, the
+model store and the precoder must reset their frame state on the same reset
+and start again with a header beat. What the ports show during and after each
+reset is specified in Interface of csid, section Resets.
+
+Configuration ring
+------------------
+
+The ring carries 8-bit data with a valid on ``ring_clk`` (250 MHz) from
+instance to instance through the baseband. ``ring_out_valid`` and
+``ring_out_data`` of one instance connect to ``ring_in_valid`` and
+``ring_in_data`` of the next, and ``ring_clk`` is shared along the ring. Ring
+inputs are captured in registers and ring outputs are driven from registers.
+The link between two neighbours is therefore one register-to-register path on
+``ring_clk``, which is timed at chip level on the Liberty models.
+
+Each instance forwards each byte 16 ``ring_clk`` cycles after it arrived. An
+instance executes a frame that arrives with hop count 0 and decrements the
+hop count of the others by one. A frame sent with hop count n is therefore
+executed by the instance n places down the ring, counting the first as place
+0. Frames, commands and registers are specified in Interface of csid, section
+Configuration ring.
 
 Power
 -----
 
-Signals use M1 to M7. The block's grid has M1 and M2 rails and straps on M5,
-M6 and M7, and the chip grid's M8 and M9 straps cross it. The chip feeds each
-supply through bumps on a 50 um pitch in both directions, VSS offset by half a
-pitch from VDD, each landing as a 16 um pad on the M9 straps. The block is held
-to a static drop of 2% per rail from those pads, with each SRAM taken at
-1.6 mW. The drop of the chip's grid above the pads adds to it and must be
-budgeted by the chip.
+The block has one supply pair, VDD and VSS. The grid has M1 and M2 rails
+along the rows and straps on M5, M6 and M7. The block also draws the chip
+grid over its area, matched to the bump pattern of the chip:
 
-Test
-----
+* M8: horizontal straps 1.9 um wide, VDD and VSS alternating, on a 6.25 um
+  pitch for each net.
+* M9: vertical straps 1.9 um wide, four of each net under each column of its
+  bumps at 2 and 6 um either side of the bump centre, repeated every 50 um.
 
-Scan is full, with eight chains on ``clk`` and one on ``ring_clk``.
-``test_mode`` bypasses the reset synchronizers and holds the SRAMs disabled,
-and ``scan_en`` selects the shift path and opens every clock gate. The scan
-flops of ASAP7 have an inverting output, so each chain inverts between
-stages. The chain lengths and polarity are written by the flow with the
-netlist.
+The supply pins of the LEF carry these M8 and M9 straps. Bumps stand on a
+50 um pitch in both directions and land as 16 um pads on the M9 straps.
+
+====== ========================================= ==================
+Supply Bump centres, um from the block origin    Bumps over the L
+====== ========================================= ==================
+VDD    (12.5 + 50i, 12.5 + 50j)                  18
+VSS    (37.5 + 50i, 37.5 + 50j)                  9
+====== ========================================= ==================
+
+Only bumps whose pad lies wholly over the L belong to the block, which leaves
+VSS with half as many as VDD. The strap positions assume that the block is
+placed unrotated with its origin on the 50 um bump grid of the chip.
+``make bumps`` writes the source points of the IR analysis, four along each
+strap under each pad, from the floorplan database to
+``signoff/csid_bumps.toml``.
+
+The specification limits the static drop to 2% of the supply on each rail,
+with each SRAM taken at 1.6 mW. Sign-off computes the drop at the power of the
+sustained workload of the testbench. The analysis is fed at the bump pads and
+includes the M9 and M8 straps. The 2% is thus the share of the block from the pads down to the
+cells. The drop in the bumps, the package and the supply outside the die is
+not in this analysis and adds to it at chip level. The measured drop of each
+rail is given under Measured results.
+
+Vt mix and leakage
+------------------
+
+Synthesis maps to LVT and SLVT cells, and SLVT must stay at 35% of the cells
+or less at each stage. Leakage recovery (``make recover``) then swaps cells
+of a copy of the final database to the RVT cells of the same footprint, in
+order of slack, until 31% of the cells are RVT. A swap is taken back when a
+pin that it touches falls under 10 ps of setup or 5 ps of hold slack, when an
+endpoint under that margin gets worse, or when a slew or capacitance
+violation appears. Cells on clock nets keep their masters. Placement, pins,
+outline and wires are unchanged, and the sign-off of the recovered database
+checks this against its frozen table. The specification requires at least
+30% RVT after recovery with every timing target still met.
+
+``make leakage-report`` gives the Vt mix, the leakage at TT by flavour and by
+unit, and the total power at TT and SS, before and after recovery, from the
+workload activity of the bench (``test=workload``). It writes
+``build/flow/reports/asap7/csid/recovered/leakage/leakage.rst``. On run 013
+the recovery took 34,611 of 113,607 cells to RVT, and the standard cells'
+leakage at TT fell from 231.2 to 200.0 uW. The SRAMs' leakage comes from
+their typical view alone and is an estimate.
+
+================= ======= ======= ======= ======= ======== ========
+Flavor            Cells   Share   Cells   Share   TT uW    TT uW
+                  before  before  after   after   before   after
+================= ======= ======= ======= ======= ======== ========
+SLVT              8,301   7.3%    7,725   6.8%    88.5     83.2
+LVT               104,698 92.2%   70,663  62.2%   142.7    113.7
+RVT               608     0.5%    35,219  31.0%   0.0      3.1
+SRAM (8)                                          1,031.2  1,031.2
+total             113,607         113,607         1,262.4  1,231.2
+================= ======= ======= ======= ======= ======== ========
+
+==================== ====== ========== ========= ======== ========
+Unit                 Cells  RVT before RVT after TT uW    TT uW
+                                                 before   after
+==================== ====== ========== ========= ======== ========
+u_engine.u_requant   27,493 0.2%       11.2%     62.2     59.2
+u_config             26,250 0.4%       49.9%     39.7     30.3
+u_engine.u_array     20,022 0.3%       31.7%     35.6     28.9
+u_engine.u_softmax   13,334 0.4%       22.9%     33.9     30.8
+clock tree           3,790  0.4%       0.4%      26.2     26.2
+u_formatter          4,651  0.9%       48.2%     7.4      5.5
+u_engine.u_writer    2,163  0.8%       47.2%     3.5      2.6
+u_engine.u_router    2,853  0.3%       12.2%     3.1      2.9
+u_ring               1,499  1.1%       66.9%     2.7      1.5
+u_engine.u_sequencer 1,479  0.5%       58.6%     2.7      1.5
+u_report_in          1,445  1.7%       22.4%     2.3      2.0
+SRAM banks, others   8,628                       1,043.1  1,039.8
+==================== ====== ========== ========= ======== ========
+
+Total power from the same activity was 54.23 mW before and 53.98 mW after at
+TT, and 50.61 and 50.09 mW at SS.
+
+Scan test
+---------
+
+Scan is full. After synthesis the flops are swapped to scan flops (SDFH),
+and after global placement they are stitched by position into nine chains:
+eight of nearly equal length on ``clk`` and one on ``ring_clk``. The second
+stage of a synchronizer always follows its first stage on a chain.
+``test_mode`` bypasses the reset synchronizers, which lets the resets reach
+the registers directly, and holds the SRAM enables low. ``scan_en`` selects
+the shift path and opens the clock gates. The block has no memory test
+logic.
+
+The stitching writes the chain list
+``build/flow/results/asap7/csid/base/scan_chains.txt``, one line for each
+flop with its chain, its position (0 next to ``scan_in``) and its instance
+name. The lengths follow the placement and must be read from the list of the
+build that is handed off. The recovery keeps the logic, and the list of the
+base build holds for the recovered database. The chains of run 012, which
+run 013 keeps, are:
+
+===== ========== ====== ===========================
+Chain Clock      Flops  ``scan_out`` to ``scan_in``
+===== ========== ====== ===========================
+0     clk        2,033  inverted
+1     clk        2,033  inverted
+2     clk        2,032  not inverted
+3     clk        2,033  inverted
+4     clk        2,033  inverted
+5     clk        2,032  not inverted
+6     clk        2,033  inverted
+7     clk        2,032  not inverted
+8     ring_clk   324    not inverted
+===== ========== ====== ===========================
+
+The ASAP7 scan flop SDFH has only an inverting output (QN), and each stage
+takes its scan input from the QN of the stage before. Each stage therefore
+inverts the shifted bit. A bit leaves a chain of N flops after N rising edges,
+inverted N times, which means that chains of odd length invert and chains of
+even length do not. The flop at position p holds the bit inverted p times.
+
+A shift uses these settings:
+
+==================== ======================================================
+Port                 During shift
+==================== ======================================================
+``test_mode``        high
+``scan_en``          high
+``rst_n``,           high (not asserted)
+``ring_rst_n``
+``clk``,             10 ns (100 MHz), in phase
+``ring_clk``
+``scan_in[8:0]``     one bit per rising edge, within the 3 ns budget
+==================== ======================================================
+
+A full load takes as many edges as the longest chain has flops (2,033 in run
+012), and chain 8 shifts on ``ring_clk`` alongside the others.
+``make scan-shift`` simulates these settings on a placed or routed database
+and checks each bit, with its inversion, at ``scan_out``. Shift is the only
+test mode that is timed. Capture with ``test_mode`` high and ``scan_en`` low
+was not timed as a separate mode.
+
+Every scan input meets a buffer first. The stitching script places a
+BUFx2_ASAP7_75t_L at each scan input, and on the database of run 013, which
+was placed before that change, the routed ECO put one at ``scan_in[8]``.
+
+Views and rebuilding
+--------------------
+
+No view is committed. Each is built from a clean checkout with the installed
+tools, into ``build/flow/results/asap7/csid/base/`` for ``csid`` and into
+``build/flow/results/asap7/csid/recovered/`` for the recovered database.
+
+================= ===================== ====================== ======================
+View              File                  Target, csid           Target, recovered
+================= ===================== ====================== ======================
+GDS               ``6_final.gds``       ``make final``         ``make recover``
+netlist           ``6_final.v``         ``make final``         ``make recover``
+SPEF              ``6_final.spef``      ``make final``         ``make recover``
+SDC, functional   ``csid_func.sdc``     ``make views``         ``make recover-views``
+SDC, shift        ``csid_shift.sdc``    ``make views``         ``make recover-views``
+LEF               ``csid.lef``          ``make views``         ``make recover-views``
+Liberty, SS       ``csid_slow.lib``     ``make views``         ``make recover-views``
+Liberty, FF       ``csid_fast.lib``     ``make views``         ``make recover-views``
+scan chain list   ``scan_chains.txt``   ``make place``         list of the base build
+================= ===================== ====================== ======================
+
+``make final`` runs synthesis with the scan swap, the floorplan, placement
+with the scan stitching, the clock tree and its closure stage, global and
+detailed routing with fill, the timing ECO on the routed database, and the
+finishing stage with GDS. ``make views`` reads the final database and must
+follow ``make final``. It writes the LEF and one Liberty model for each
+corner, one corner a session, and lists the seven files. The Liberty models
+are at SS (0.63 V, 100 C) and FF (0.77 V, 0 C). ASAP7 has one set of RC
+rules, and one SPEF serves both corners. ``make recover`` swaps cells on a
+copy of the final database and runs the finishing stage on the copy, and
+``make recover-views`` then writes its LEF and Liberty models.
+
+Sign-off reads the committed constraints ``flow/sdc/csid_func.sdc`` and
+``flow/sdc/csid_shift.sdc``, which both read ``flow/sdc/csid_common.sdc`` and
+the SDC procedures of the installed ``signoff`` command, and count the port
+budgets from the mean clock arrival of the layout. ``make views`` reads each
+of them on the final database with its extracted parasitics and writes it
+out resolved (``csid_func.sdc``, ``csid_shift.sdc``), the budgets then
+referred to the clock pin of the register nearest the mean. The flow's own
+``6_final.sdc`` leaves ``scan_en`` and ``test_mode`` free and is not a
+hand-off view.
+
+``make signoff`` builds the whole level from a clean checkout through
+``make final`` and ``make views`` and runs ``signoff run signoff/csid.toml``.
+It then runs the checks of the project, each with its test that a bad input
+is caught: the scan shift on the final database, the four-state reset
+simulation, the floorplan check and the Vt mix of the final database. It
+takes hours. It then goes on to ``make signoff-recovered``, which comes
+after the sign-off of ``csid`` because the leakage report takes the workload
+activity of that run. It runs ``make recover`` and
+``make recover-views``, signs off the recovered database with
+``signoff/csid_recovered.toml``, checks the RVT floor and runs
+``make leakage-report``.
+
+``make signoff`` has not yet been run from a clean checkout. Run 013 took
+run 012's routed database through the routed ECO, a second detailed route of
+two passes, the swap stage, the finishing stage, the views and the recovery,
+one stage at a time.
+
+Measured results
+----------------
+
+The SRAM Liberty view is typical only, and the timing of the SRAM paths and
+the power are estimates. The IR drop takes each SRAM at 1.6 mW, as the
+specification sets. The figures are from the sign-off run of the recovered
+database of run 013 (``signoff run signoff/csid_recovered.toml``).
+
+=================================== ========================= ============================
+Figure                              Limit                     Recovered, run 013
+=================================== ========================= ============================
+setup slack, routed, SS             0 or more                 +1.6 ps (func), +214.6 ps
+                                                              (shift)
+hold slack, routed                  0 or more                 +0.6 ps at FF, +18.5 ps at SS
+port register skew, SS              44.45 ps                  31.3 ps
+mean ``clk`` arrival at the                                   431.7 ps
+registers, SS
+clock-pin slew, TT                  60 ps                     50.4 ps
+register skew, SS                                             107.8 ps
+router violations                   none                      2,812
+DRC                                 no rule beyond a stock    6 rules over (28 markers)
+                                    block
+LVS shorts                          none                      123
+static IR drop, VSS                 2%                        1.65%
+static IR drop, VDD                 2%                        0.98%
+power at TT, sustained workload                               66.9 mW
+leakage at TT, standard cells                                 200.0 uW (231.2 before)
+cells, without taps, fill and                                 113,607
+decap
+SLVT share                          35% at most               6.8%
+RVT share                           30% at least after        31.0%
+                                    recovery
+scan shift simulation               passes                    passes on ``csid``'s final
+                                                              database, 2,288 bits checked
+=================================== ========================= ============================

@@ -43,3 +43,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 012_spread_placement,cts,-4.8,-7.4,10.0,,,,e4950ff
 012_spread_placement,grt,-1.2,-4.9,3.3,0,,22558,e4950ff
 012_spread_placement,route,12.7,0.0,-5.0,0,3575,16802,e4950ff
+013_routed_eco,eco,12.7,0.0,-7.2,,3575,,c498ed0
+013_routed_eco,route,-65.4,-226.6,-0.3,0,3808,,c498ed0
+013_routed_eco,swap,4.2,0.0,0.6,0,3808,,5a8bbcd
+013_recovered,signoff,1.6,0.0,0.6,0,2812,16131,5a8bbcd

@@ -16,3 +16,20 @@ csid,setup_slack_ns,0.012666
 csid,synth_cells,103312
 csid,timed_endpoints,68739
 csid,wire_length_um,718131
+csid_recovered,bench_array_columns,3
+csid_recovered,bench_report_cycles,7412
+csid_recovered,bench_reports_behind_answer,3
+csid_recovered,cell_area_um2,16130.8
+csid_recovered,core_area_um2,50346.5
+csid_recovered,die_area_um2,52359.7
+csid_recovered,excepted_endpoints,2066
+csid_recovered,exceptions,10
+csid_recovered,hold_slack_ns,0.00063
+csid_recovered,max_delays_ns,0.889
+csid_recovered,period_ns,0.889
+csid_recovered,power_mw,66.8559
+csid_recovered,report_cycles_x_columns,22236
+csid_recovered,setup_slack_ns,0.001604
+csid_recovered,synth_cells,103312
+csid_recovered,timed_endpoints,68739
+csid_recovered,wire_length_um,718425
