@@ -3,6 +3,10 @@ FLOW_VARIANT ?= base
 FLOW_WORK ?= build/flow
 FLOW_CPUS ?= 0-7
 NUM_CORES ?= 8
+# The ECO's detailed route runs to convergence on 12 threads; the router repeats itself exactly only at
+# a fixed thread count, so the count is pinned here (run 014)
+ROUTE_CPUS ?= 0-11
+ROUTE_CORES ?= 12
 PYTHON ?= python3
 
 RESULTS = $(FLOW_WORK)/results/asap7/csid/$(FLOW_VARIANT)
@@ -20,7 +24,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts cts-closure cts-report route grt grt-report eco eco-route eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place place-report cts cts-closure cts-report route grt grt-report eco eco-route eco-route-run eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -63,9 +67,11 @@ cts-closure:
 cts-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_cts.tcl RUN_LOG_NAME_STEM=4_2_report_cts
 
+# The first detailed route only gives the ECO its extracted parasitics: the ECO's route removes its
+# wires and routes again from the guides, so it runs two passes (runs 012 and 013)
 route: cts
 	$(MAKE) grt
-	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(ORFS) do-5_2_route do-5_3_fillcell DETAILED_ROUTE_END_ITERATION=1
 	$(MAKE) eco
 
 grt:
@@ -81,12 +87,17 @@ eco:
 	$(MAKE) eco-route
 
 eco-route:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(MAKE) eco-route-run FLOW_CPUS=$(ROUTE_CPUS) NUM_CORES=$(ROUTE_CORES)
 	$(MAKE) eco-swap
+
+eco-route-run:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 
 # Vt swaps within the footprints for what the routed parasitics still miss
 eco-swap:
-	SWAP_INPUT=5_5_eco_route.odb SWAP_OUTPUT=5_7_setup_swap.odb \
+	EXTRACT_INPUT=5_5_eco_route.odb EXTRACT_OUTPUT=5_6_eco_route.spef \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_6_extract
+	SWAP_INPUT=5_5_eco_route.odb SWAP_OUTPUT=5_7_setup_swap.odb SWAP_SPEF=$(abspath $(RESULTS))/5_6_eco_route.spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/setup_swap.tcl RUN_LOG_NAME_STEM=5_7_setup_swap
 	cp $(RESULTS)/5_7_setup_swap.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc

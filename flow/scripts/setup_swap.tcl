@@ -4,15 +4,13 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SWAP_INPUT)
-if {[env_var_exists_and_non_empty SWAP_SPEF]} {
-  read_spef -corner slow $::env(SWAP_SPEF)
-  read_spef -corner fast $::env(SWAP_SPEF)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_7_setup_swap.spef
-  read_spef $::env(RESULTS_DIR)/5_7_setup_swap.spef
+# The parasitics come from a session of their own (extract_spef.tcl): extracting here would re-encode
+# the wires that this stage writes back
+if {![env_var_exists_and_non_empty SWAP_SPEF]} {
+  error "swap: SWAP_SPEF is not set; extract the routed database in a session of its own"
 }
+read_spef -corner slow $::env(SWAP_SPEF)
+read_spef -corner fast $::env(SWAP_SPEF)
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

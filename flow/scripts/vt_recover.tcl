@@ -4,17 +4,13 @@ read_db $::env(RECOVER_INPUT)
 set block [ord::get_db_block]
 set started [clock seconds]
 
-# parasitics, from the given SPEF of each corner or extracted from the routing
-if {[env_var_exists_and_non_empty RECOVER_SPEF_SLOW] || [env_var_exists_and_non_empty RECOVER_SPEF_FAST]} {
-  read_spef -corner slow $::env(RECOVER_SPEF_SLOW)
-  read_spef -corner fast $::env(RECOVER_SPEF_FAST)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $::env(RECOVER_OUTPUT)].spef
-  write_spef $spef
-  read_spef $spef
+# parasitics, from the given SPEF of each corner; extracting here would re-encode the wires that the
+# recovery writes back (extract_spef.tcl)
+if {![env_var_exists_and_non_empty RECOVER_SPEF_SLOW] || ![env_var_exists_and_non_empty RECOVER_SPEF_FAST]} {
+  error "recover: RECOVER_SPEF_SLOW and RECOVER_SPEF_FAST must name the final database's SPEF"
 }
+read_spef -corner slow $::env(RECOVER_SPEF_SLOW)
+read_spef -corner fast $::env(RECOVER_SPEF_FAST)
 
 # constraints against the built tree
 # The flow's view of the functional SDC leaves scan enable and test mode free, so its paths include
