@@ -93,10 +93,15 @@ eco-route:
 eco-route-run:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 
-# Vt swaps within the footprints for what the routed parasitics still miss
+# Vt swaps within the footprints for what the routed parasitics still miss, up to 10 ps of setup and
+# 5 ps of hold slack: on run 014 the stage mended only the misses at first and left +1.7 ps and
+# +0.6 ps, which the sign-off read as +0.1 and +0.6 ps
+SWAP_SETUP_TARGET ?= 10
+SWAP_HOLD_TARGET ?= 5
 eco-swap:
 	EXTRACT_INPUT=5_5_eco_route.odb EXTRACT_OUTPUT=5_6_eco_route.spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_6_extract
+	SWAP_SETUP_TARGET=$(SWAP_SETUP_TARGET) SWAP_HOLD_TARGET=$(SWAP_HOLD_TARGET) \
 	SWAP_INPUT=5_5_eco_route.odb SWAP_OUTPUT=5_7_setup_swap.odb SWAP_SPEF=$(abspath $(RESULTS))/5_6_eco_route.spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/setup_swap.tcl RUN_LOG_NAME_STEM=5_7_setup_swap
 	cp $(RESULTS)/5_7_setup_swap.odb $(RESULTS)/5_route.odb

@@ -17,6 +17,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
 set hold_margin 5.0
+# endpoints under these slacks are mended, 0 ps unless the stage is asked for margin
+set setup_target [expr {[env_var_exists_and_non_empty SWAP_SETUP_TARGET] ? $::env(SWAP_SETUP_TARGET) : 0.0}]
+set hold_target [expr {[env_var_exists_and_non_empty SWAP_HOLD_TARGET] ? $::env(SWAP_HOLD_TARGET) : 0.0}]
 
 proc report_state {label} {
   puts [format "swap: %s, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF and %.1f ps at SS" $label \
@@ -89,7 +92,7 @@ proc fanin_cells {pin_name depth} {
 set start [dict create hold [worst_slack -min -corner fast]]
 report_state start
 set ends {}
-foreach path [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -corner slow -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1] {
   lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 foreach entry $ends {
@@ -104,7 +107,7 @@ foreach entry $ends {
   set delay_cells [lsearch -all -inline -glob $cone hold*]
   set other_cells [lsearch -all -inline -not -glob $cone hold*]
   foreach name [concat $delay_cells $other_cells] {
-    if {[get_property $endpoint slack_max] >= 0} break
+    if {[get_property $endpoint slack_max] >= $setup_target} break
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
     set clocked 0
@@ -129,11 +132,13 @@ foreach entry $ends {
   }
   puts [format "swap: %s now %.1f ps" [lindex $entry 0] [get_property $endpoint slack_max]]
 }
-# hold misses the other way, slower twins on the data path while its setup keeps the margin
+# hold misses the other way, slower twins on the data path while its setup keeps the margin, and no
+# endpoint falls under the setup target or the worst slack that the setup swaps left
 set setup_margin 10.0
+set setup_floor [expr {min($setup_target, [worst_slack -max -corner slow])}]
 set ends {}
 foreach path [find_timing_paths -corner fast -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-  if {[get_property $path slack] < 0} {
+  if {[get_property $path slack] < $hold_target} {
     lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
 }
@@ -147,7 +152,7 @@ foreach entry $ends {
     foreach twin [slower_twins $inst] {
       set hold_before [get_property $endpoint slack_min]
       $inst swapMaster $twin
-      if {[worst_slack -max -corner slow] < 0
+      if {[worst_slack -max -corner slow] < $setup_floor
           || [get_property $endpoint slack_max] < $setup_margin || [get_property $endpoint slack_min] <= $hold_before} {
         $inst swapMaster $original
         break
