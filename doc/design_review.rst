@@ -37,7 +37,8 @@ First review
      - RTL assertion of at most 10 cycles at every layer boundary, over
        ``test=workload``; placed timing of the broadcast stage
      - assertion held in every bench run; routed setup met at SS in the
-       sign-off runs of run 013, of ``csid`` and of the recovered database
+       sign-off runs of run 014, of ``csid`` and of the recovered database,
+       on a route with no violation
    * - R2
      - A registered ``eig_ready`` told the output stage of a transfer one
        cycle late, so a beat was sent twice or lost when the precoder
@@ -144,8 +145,9 @@ First review
      - Macro input hold is tracked as its own budget from clock tree
        synthesis on.
      - hold at FF on macro pins in every report from the clock tree on
-     - met on every macro pin in the sign-off run of the recovered
-       database of run 013, routed with extracted parasitics
+     - met on every macro pin in the sign-off runs of run 014, of
+       ``csid`` and of the recovered database, routed with extracted
+       parasitics
 
 Second set of cases
 -------------------

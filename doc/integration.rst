@@ -4,10 +4,11 @@ Integration notes
 The baseband holds four instances of ``csid``, one for each carrier. Each
 instance is a flat ASAP7 hard block with eight fakeram_256x64 SRAMs, timed at
 889 ps at SS (0.63 V, 100 C) with hold also checked at FF. The database to be
-handed off is the leakage-recovered one of run 013 (release 1.0). The block
-is not signed off: its detailed route is not converged, and routing, DRC and
-LVS stay open. The measured figures on this page come from run 013 unless
-another run is named. The ports, frames,
+handed off is the leakage-recovered one of run 014 (release 1.1), which the
+sign-off command passes (``SIGNOFF PASS csid_recovered``), as it passes
+``csid``'s final database.
+The measured figures on this page come from run 014 unless another run is
+named. The ports, frames,
 registers and reset behaviour are specified in Interface of csid.
 
 Outline and pins
@@ -37,7 +38,7 @@ Signal pins are fixed on the die edge, on M4 along the west edge and the west
 side of the notch, and on M5 along the south edge and the south side of the
 notch. The north and east edges carry no pins. The floorplan script computes
 the positions from the outline, and the leakage recovery keeps them. The
-table gives the pin centres of run 012, which run 013 keeps, in um from the
+table gives the pin centres of run 012, which runs 013 and 014 keep, in um from the
 lower left corner.
 
 ===================== ===== ================================================ =====================
@@ -218,41 +219,41 @@ checks this against its frozen table. The specification requires at least
 ``make leakage-report`` gives the Vt mix, the leakage at TT by flavour and by
 unit, and the total power at TT and SS, before and after recovery, from the
 workload activity of the bench (``test=workload``). It writes
-``build/flow/reports/asap7/csid/recovered/leakage/leakage.rst``. On run 013
-the recovery took 34,611 of 113,607 cells to RVT, and the standard cells'
-leakage at TT fell from 231.2 to 200.0 uW. The SRAMs' leakage comes from
+``build/flow/reports/asap7/csid/recovered/leakage/leakage.rst``. On run 014
+the recovery took 34,600 of 113,607 cells to RVT, and the standard cells'
+leakage at TT fell from 231.3 to 200.0 uW. The SRAMs' leakage comes from
 their typical view alone and is an estimate.
 
 ================= ======= ======= ======= ======= ======== ========
 Flavor            Cells   Share   Cells   Share   TT uW    TT uW
                   before  before  after   after   before   after
 ================= ======= ======= ======= ======= ======== ========
-SLVT              8,301   7.3%    7,725   6.8%    88.5     83.2
-LVT               104,698 92.2%   70,663  62.2%   142.7    113.7
-RVT               608     0.5%    35,219  31.0%   0.0      3.1
+SLVT              8,304   7.3%    7,729   6.8%    88.6     83.2
+LVT               104,684 92.1%   70,659  62.2%   142.7    113.7
+RVT               619     0.5%    35,219  31.0%   0.0      3.1
 SRAM (8)                                          1,031.2  1,031.2
-total             113,607         113,607         1,262.4  1,231.2
+total             113,607         113,607         1,262.5  1,231.2
 ================= ======= ======= ======= ======= ======== ========
 
 ==================== ====== ========== ========= ======== ========
 Unit                 Cells  RVT before RVT after TT uW    TT uW
                                                  before   after
 ==================== ====== ========== ========= ======== ========
-u_engine.u_requant   27,493 0.2%       11.2%     62.2     59.2
-u_config             26,250 0.4%       49.9%     39.7     30.3
-u_engine.u_array     20,022 0.3%       31.7%     35.6     28.9
+u_engine.u_requant   27,493 0.2%       11.3%     62.2     59.2
+u_config             26,250 0.4%       49.9%     39.7     30.2
+u_engine.u_array     20,022 0.3%       31.5%     35.6     29.0
 u_engine.u_softmax   13,334 0.4%       22.9%     33.9     30.8
 clock tree           3,790  0.4%       0.4%      26.2     26.2
-u_formatter          4,651  0.9%       48.2%     7.4      5.5
-u_engine.u_writer    2,163  0.8%       47.2%     3.5      2.6
-u_engine.u_router    2,853  0.3%       12.2%     3.1      2.9
+u_formatter          4,651  0.9%       48.2%     7.5      5.6
+u_engine.u_writer    2,163  1.2%       47.7%     3.5      2.5
+u_engine.u_router    2,853  0.3%       12.1%     3.1      2.9
 u_ring               1,499  1.1%       66.9%     2.7      1.5
-u_engine.u_sequencer 1,479  0.5%       58.6%     2.7      1.5
+u_engine.u_sequencer 1,479  0.5%       58.9%     2.7      1.5
 u_report_in          1,445  1.7%       22.4%     2.3      2.0
-SRAM banks, others   8,628                       1,043.1  1,039.8
+SRAM banks, others   8,628                       1,043.2  1,039.9
 ==================== ====== ========== ========= ======== ========
 
-Total power from the same activity was 54.23 mW before and 53.98 mW after at
+Total power from the same activity was 54.23 mW before and 53.97 mW after at
 TT, and 50.61 and 50.09 mW at SS.
 
 Scan test
@@ -273,7 +274,7 @@ flop with its chain, its position (0 next to ``scan_in``) and its instance
 name. The lengths follow the placement and must be read from the list of the
 build that is handed off. The recovery keeps the logic, and the list of the
 base build holds for the recovered database. The chains of run 012, which
-run 013 keeps, are:
+runs 013 and 014 keep, are:
 
 ===== ========== ====== ===========================
 Chain Clock      Flops  ``scan_out`` to ``scan_in``
@@ -317,8 +318,9 @@ test mode that is timed. Capture with ``test_mode`` high and ``scan_en`` low
 was not timed as a separate mode.
 
 Every scan input meets a buffer first. The stitching script places a
-BUFx2_ASAP7_75t_L at each scan input, and on the database of run 013, which
-was placed before that change, the routed ECO put one at ``scan_in[8]``.
+BUFx2_ASAP7_75t_L at each scan input, and on the database of runs 013 and
+014, which was placed before that change, the routed ECO put one at
+``scan_in[8]``.
 
 Views and rebuilding
 --------------------
@@ -375,42 +377,46 @@ activity of that run. It runs ``make recover`` and
 ``make leakage-report``.
 
 ``make signoff`` has not yet been run from a clean checkout. Run 013 took
-run 012's routed database through the routed ECO, a second detailed route of
-two passes, the swap stage, the finishing stage, the views and the recovery,
-one stage at a time.
+run 012's routed database through the routed ECO, and run 014 routed the
+ECO's database again to zero violations and took it through the swap stage,
+the finishing stage, the views and the recovery, one stage at a time. The
+ECO's route takes about two hours on 12 threads and 39 GB, and the whole
+level from a clean checkout about seven and a half hours.
 
 Measured results
 ----------------
 
 The SRAM Liberty view is typical only, and the timing of the SRAM paths and
 the power are estimates. The IR drop takes each SRAM at 1.6 mW, as the
-specification sets. The figures are from the sign-off run of the recovered
-database of run 013 (``signoff run signoff/csid_recovered.toml``).
+specification sets. The figures are from the sign-off runs of run 014
+(``signoff run signoff/csid.toml`` and ``signoff run
+signoff/csid_recovered.toml``, both ``SIGNOFF PASS``).
 
-=================================== ========================= ============================
-Figure                              Limit                     Recovered, run 013
-=================================== ========================= ============================
-setup slack, routed, SS             0 or more                 +1.6 ps (func), +214.6 ps
-                                                              (shift)
-hold slack, routed                  0 or more                 +0.6 ps at FF, +18.5 ps at SS
-port register skew, SS              44.45 ps                  31.3 ps
-mean ``clk`` arrival at the                                   431.7 ps
+=================================== ========================= ================ ================
+Figure                              Limit                     ``csid``         Recovered
+=================================== ========================= ================ ================
+setup slack, routed, SS, func       0 or more                 +8.8 ps          +8.6 ps
+setup slack, routed, SS, shift      0 or more                 +224.3 ps        +212.1 ps
+hold slack, routed, FF              0 or more                 +4.7 ps          +4.7 ps
+hold slack, routed, SS              0 or more                 +18.2 ps         +18.1 ps
+port register skew, SS / FF         44.45 ps                  31.5 / 34.3 ps   31.5 / 34.3 ps
+mean ``clk`` arrival at the                                   431.6 ps         431.6 ps
 registers, SS
-clock-pin slew, TT                  60 ps                     50.4 ps
-register skew, SS                                             107.8 ps
-router violations                   none                      2,812
-DRC                                 no rule beyond a stock    6 rules over (28 markers)
-                                    block
-LVS shorts                          none                      123
-static IR drop, VSS                 2%                        1.65%
-static IR drop, VDD                 2%                        0.98%
-power at TT, sustained workload                               66.9 mW
-leakage at TT, standard cells                                 200.0 uW (231.2 before)
-cells, without taps, fill and                                 113,607
+clock-pin slew, TT                  60 ps                     51.2 ps          51.2 ps
+register skew, SS                                             107.6 ps         107.6 ps
+router violations                   none                      0                0
+DRC                                 no rule beyond a stock    none             none
+                                    block (111 of 551
+                                    windows)
+LVS                                 clean                     clean            clean
+static IR drop, VSS                 2%                        1.66%            1.65%
+static IR drop, VDD                 2%                        0.98%            0.98%
+power at TT, sustained workload                               67.1 mW          66.9 mW
+leakage at TT, standard cells                                 231.3 uW         200.0 uW
+cells, without taps, fill and                                 113,607          113,607
 decap
-SLVT share                          35% at most               6.8%
-RVT share                           30% at least after        31.0%
+SLVT share                          35% at most               7.3%             6.8%
+RVT share                           30% at least after        0.5%             31.0%
                                     recovery
-scan shift simulation               passes                    passes on ``csid``'s final
-                                                              database, 2,288 bits checked
-=================================== ========================= ============================
+scan shift simulation               passes                    2,288 bits       same chains
+=================================== ========================= ================ ================

@@ -47,3 +47,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 013_routed_eco,route,-65.4,-226.6,-0.3,0,3808,,c498ed0
 013_routed_eco,swap,4.2,0.0,0.6,0,3808,,5a8bbcd
 013_recovered,signoff,1.6,0.0,0.6,0,2812,16131,5a8bbcd
+014_converged_route,route,-62.4,-216.3,0.6,0,0,,2e8da36
+014_converged_route,swap,10.4,0.0,4.7,0,0,,5288dbd
+014_csid,signoff,8.8,0.0,4.7,0,0,16131,5288dbd
+014_recovered,signoff,8.6,0.0,4.7,0,0,16131,5288dbd
