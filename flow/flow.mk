@@ -24,7 +24,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts cts-closure cts-report route grt grt-report eco eco-route eco-route-run eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -68,11 +68,16 @@ cts-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_cts.tcl RUN_LOG_NAME_STEM=4_2_report_cts
 
 # The first detailed route only gives the ECO its extracted parasitics: the ECO's route removes its
-# wires and routes again from the guides, so it runs two passes (runs 012 and 013)
+# wires and routes again from the guides. Its first pass already routes every net (its violations
+# are spacing and short misses between wires in place), so it stops there, on the route's threads;
+# run 013's two passes on 8 threads took 97 minutes, 39 of them the first pass
 route: cts
 	$(MAKE) grt
-	$(ORFS) do-5_2_route do-5_3_fillcell DETAILED_ROUTE_END_ITERATION=1
+	$(MAKE) route-first FLOW_CPUS=$(ROUTE_CPUS) NUM_CORES=$(ROUTE_CORES)
 	$(MAKE) eco
+
+route-first:
+	$(ORFS) do-5_2_route do-5_3_fillcell DETAILED_ROUTE_END_ITERATION=0
 
 grt:
 	$(ORFS) do-5_1_grt
@@ -157,14 +162,20 @@ flow-clean:
 		$(FLOW_WORK)/reports/asap7/csid/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/csid/$(FLOW_VARIANT)
 
 # the whole level from a clean checkout to GDS and the views, then the sign-off command and the
-# project's own checks on the final database
+# project's own checks on the final database, with the leakage recovery built beside them; the
+# recovered copy's sign-off follows, since two sign-off runs at once would share the memory
+# that each of them needs. Both record their figures in runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
 signoff: final
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) -j2 signoff-csid recover-build
+	$(MAKE) signoff-recovered-run
+
+signoff-csid:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD)
 	$(MAKE) scan-shift-fails PLACED_ODB=$(RESULTS)/6_final.odb
 	$(MAKE) xcheck xcheck-fails check-floorplan check-floorplan-fails vt-mix-fails
 	$(PYTHON) scripts/vt_mix.py $(RESULTS)/6_final.odb
-	$(MAKE) signoff-recovered
 
 # one stage alone, restarted from the saved database of the stage before it
 stage-%:

@@ -11,7 +11,7 @@ RECOVER_SPEF_FAST ?= $(RESULTS)/6_final.spef
 RECOVER_RVT_TARGET ?= 31
 RECOVER_ACTIVITY ?= build/signoff/csid/activity/activity.tcl
 
-.PHONY: recover recover-swap recover-finish recover-views recover-vt-mix recover-vt-mix-fails leakage-report signoff-recovered
+.PHONY: recover recover-swap recover-finish recover-views recover-vt-mix recover-vt-mix-fails leakage-report signoff-recovered recover-build signoff-recovered-run
 
 recover:
 	$(MAKE) recover-swap
@@ -51,7 +51,13 @@ leakage-report:
 
 # after csid's own sign-off run, whose workload activity the leakage report takes
 signoff-recovered:
+	$(MAKE) recover-build
+	$(MAKE) signoff-recovered-run
+
+recover-build:
 	$(MAKE) recover
 	$(MAKE) recover-views
-	signoff run signoff/csid_recovered.toml
+
+signoff-recovered-run:
+	signoff run signoff/csid_recovered.toml $(SIGNOFF_RECORD)
 	$(MAKE) recover-vt-mix recover-vt-mix-fails leakage-report
