@@ -217,6 +217,48 @@ def check_density(check, block, dbu, width, height, margin, macros):
         density = used[name] / free[name] if free[name] else 0.0
         print(f"density: {name:34} {used[name]:8.0f} of {free[name]:8.0f} um2 of rows, {100 * density:5.1f}%")
         check.expect(density <= REGION_LIMIT, f"density: {name} at {100 * density:.0f}%")
+    report_unit_bands(block, dbu, areas)
+
+
+# The plan's region for each unit. Flat synthesis keeps the hierarchy only in register names, so a
+# unit is measured by the area of its registers. This is a reading for review case R10, not a check:
+# the flow holds no unit to its band.
+UNIT_BANDS = [
+    ("u_config", "band south of the weight arm"),
+    ("u_model_loader", "band south of the weight arm"),
+    ("u_ring", "band south of the weight arm"),
+    ("u_report_in", "band north of the activation arm"),
+    ("u_engine.u_softmax", "band north of the activation arm"),
+    ("u_formatter", "band north of the activation arm"),
+    ("u_engine.u_array", "southwest quarter"),
+    ("u_engine.u_router", "southwest quarter"),
+    ("u_engine.u_sequencer", "southwest quarter"),
+]
+
+
+def report_unit_bands(block, dbu, areas):
+    total = {unit: 0.0 for unit, _ in UNIT_BANDS}
+    inside = {unit: 0.0 for unit, _ in UNIT_BANDS}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not inst.isPlaced() or not master.isSequential():
+            continue
+        name = inst.getName()
+        for unit, band in UNIT_BANDS:
+            if name.startswith(unit + "."):
+                box = box_um(inst.getBBox(), dbu)
+                area = (box[2] - box[0]) * (box[3] - box[1])
+                centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                region = areas.get(band)
+                total[unit] += area
+                if region and region[0] <= centre[0] < region[2] and region[1] <= centre[1] < region[3]:
+                    inside[unit] += area
+                break
+    for unit, band in UNIT_BANDS:
+        if total[unit]:
+            print(f"units: {unit:22} {100 * inside[unit] / total[unit]:5.1f}% of {total[unit]:6.0f} um2 of registers in the {band}")
+        else:
+            print(f"units: {unit:22} no registers found")
 
 
 def check_pins(check, block, dbu, width, height):

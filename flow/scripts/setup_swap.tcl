@@ -161,6 +161,38 @@ foreach entry $ends {
       incr swapped
     }
   }
+  # A scan input fed straight from the chain's previous register has no cell on its data path (run
+  # 015: u_csr.csr_resp_rdata[10] at -5.1 ps, 48 ps of skew between two leaf buffers), so the
+  # launching register itself takes a slower twin, while its own pins keep their hold slack
+  if {[get_property $endpoint slack_min] < $hold_target} {
+    set path [find_timing_paths -corner fast -path_delay min -to $endpoint]
+    set launch NULL
+    if {![catch {sta::sta_to_db_pin [get_property $path startpoint]} iterm] && $iterm ne "NULL" && $iterm ne ""} {
+      set launch [$iterm getInst]
+    }
+    if {$launch ne "NULL" && [[$launch getMaster] isSequential] && ![[$launch getMaster] isBlock]} {
+      set original [$launch getMaster]
+      foreach twin [slower_twins $launch] {
+        set hold_before [get_property $endpoint slack_min]
+        set own_before [hold_at $launch]
+        set worst_before [worst_slack -min -corner fast]
+        $launch swapMaster $twin
+        if {[worst_slack -max -corner slow] < $setup_floor
+            || [get_property $endpoint slack_max] < $setup_margin || [get_property $endpoint slack_min] <= $hold_before
+            || [hold_at $launch] < min($own_before, $hold_margin)
+            || [worst_slack -min -corner fast] < min($worst_before, [get_property $endpoint slack_min])} {
+          puts [format "swap: launching register %s as %s refused: setup WNS %.1f ps, endpoint setup %.1f and hold %.1f ps, register hold %.1f ps" \
+            [$launch getName] [$twin getName] [worst_slack -max -corner slow] [get_property $endpoint slack_max] \
+            [get_property $endpoint slack_min] [hold_at $launch]]
+          $launch swapMaster $original
+          break
+        }
+        puts [format "swap: launching register %s now %s" [$launch getName] [$twin getName]]
+        set original $twin
+        incr swapped
+      }
+    }
+  }
   puts [format "swap: hold at %s from %.1f to %.1f ps" [lindex $entry 0] [lindex $entry 1] [get_property $endpoint slack_min]]
 }
 
