@@ -6,10 +6,16 @@ estimate_parasitics -placement
 # sram clock taps
 # Each macro clock pin joins the tree buffer net nearest to it whose arrival at the slow corner
 # lies MACRO_CLOCK_LEAD ahead of the register mean, to give the macro inputs their 50 ps of hold.
+# It joins through a buffer of its own beside the pin: on run 015 two macro pins hung straight on
+# one tree net took its slew to 90 ps, and the clock gate on the same net then clocked 65 port
+# registers 60 to 105 ps after the register mean.
 set block [ord::get_db_block]
 set lead $::env(MACRO_CLOCK_LEAD)
 set register_mean [mean_clock_arrival clk slow]
-set target [expr {$register_mean - $lead}]
+set macro_buffer BUFx12f_ASAP7_75t_L
+# the buffer's own delay at the slow corner, counted into the choice of net
+set macro_buffer_ps 15.0
+set target [expr {$register_mean - $lead - $macro_buffer_ps}]
 
 set tree_nets {}
 set pending [list [$block findNet clk]]
@@ -50,9 +56,18 @@ foreach entry $::macro_clock_pins {
     error "cts: no tree net found for $name/clk"
   }
   lassign $best net arrival distance
-  $pin connect $net
-  puts [format "cts: %s/clk on %s, driver at %.1f ps, %.1f um away" $name [$net getName] $arrival $distance]
+  set tap macro_clk_$name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] $tap]
+  set tap_net [odb::dbNet_create $block ${tap}_net]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap_net
+  $pin connect $tap_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/clk on %s through %s, driver at %.1f ps, %.1f um away" $name [$net getName] $tap $arrival $distance]
 }
+global_connect
 
 estimate_parasitics -placement
 

@@ -76,38 +76,54 @@ proc buffer_bare_inputs {buffer} {
 # so the whole leaf ran on signal wires: run 012 read 153 ps of clock slew at TT at those pins. Each such
 # buffer goes to the middle of its registers, with any dummy load of the tree, and the long wire moves to
 # the net above it, which a buffer drives with only buffer inputs as loads.
+# A clock net that a buffer drives and whose loads are registers and the tree's dummy loads: the
+# driver, its pin's position, the register pins with their positions, and the dummy loads; an empty
+# list for any other net
+proc clock_leaf {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set driver "NULL"
+  set sinks {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      set dx $x
+      set dy $y
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      return {}
+    } else {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "NULL" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} {
+    return {}
+  }
+  return [list $driver $dx $dy $sinks $dummies]
+}
+
+# the centre of the bounding box of register pins given as {iterm x y}
+proc sinks_centre {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
 proc relocate_leaf_drivers {min_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moves {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver "NULL"
-    set dummies {}
-    set xs {}
-    set ys {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lassign [$iterm getAvgXY] found x y
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-        set dx $x
-        set dy $y
-      } elseif {[string match clkload* [$inst getName]]} {
-        lappend dummies $inst
-      } else {
-        if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-          set leaf 0
-        }
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {!$leaf || $driver eq "NULL" || ![llength $xs]} continue
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
-    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set leaf [clock_leaf $net]
+    if {![llength $leaf]} continue
+    lassign $leaf driver dx dy sinks dummies
+    lassign [sinks_centre $sinks] cx cy
     set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
     if {$distance > $min_um} {
       lappend moves [list $driver $dummies $cx $cy $distance [$net getName]]
@@ -126,4 +142,76 @@ proc relocate_leaf_drivers {min_um} {
   }
   puts "eco: [llength $moves] clock leaf drivers moved"
   return [llength $moves]
+}
+
+# Clock leaves spread over two groups of registers
+# The tree builder can give one leaf buffer registers in two places far apart: on run 015 the array's
+# drain gate had a leaf with 8 registers from 56 to 140 um up the die, 79 um from its buffer, and the
+# register farthest away read 67.6 ps of clock slew at TT against 60. Such a leaf gets a second buffer
+# of the same kind on the same input net for its farther group, split at the widest gap between its
+# registers, and each buffer stands at the centre of its own group.
+proc split_spread_leaves {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set splits {}
+  foreach net [$block getNets] {
+    set leaf [clock_leaf $net]
+    if {![llength $leaf]} continue
+    lassign $leaf driver dx dy sinks dummies
+    if {[llength $sinks] < 2} continue
+    set reach 0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$reach / double($dbu) > $reach_um} {
+      lappend splits [list $net $driver $sinks [expr {$reach / double($dbu)}]]
+    }
+  }
+  foreach split $splits {
+    lassign $split net driver sinks reach
+    # the axis with the wider spread, split at its widest gap
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set groups [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+    # the driver keeps the group nearer to it
+    set near_first [expr {abs([lindex $sorted 0 $axis] - [expr {$axis == 1 ? [lindex [$driver getLocation] 0] : [lindex [$driver getLocation] 1]}]) \
+      <= abs([lindex $sorted end $axis] - [expr {$axis == 1 ? [lindex [$driver getLocation] 0] : [lindex [$driver getLocation] 1]}])}]
+    if {!$near_first} {
+      set groups [lreverse $groups]
+    }
+    lassign $groups kept moved
+    set input_net [[$driver findITerm A] getNet]
+    set name [$driver getName]_split
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $clone_net
+    foreach sink $moved {
+      [lindex $sink 0] connect $clone_net
+    }
+    foreach {inst group} [list $driver $kept $clone $moved] {
+      lassign [sinks_centre $group] cx cy
+      $inst setLocation [expr {int($cx)}] [expr {int($cy)}]
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "eco: leaf %s reached %.1f um, %d registers moved to %s" [$net getName] $reach [llength $moved] $name]
+  }
+  if {[llength $splits]} {
+    global_connect
+  }
+  puts "eco: [llength $splits] clock leaves split"
+  return [llength $splits]
 }

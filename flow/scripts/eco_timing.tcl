@@ -25,6 +25,7 @@ set before [instance_state]
 remove_dangling_ties
 buffer_bare_inputs BUFx2_ASAP7_75t_L
 relocate_leaf_drivers 30
+split_spread_leaves 45
 
 # slew and capacitance on the routed wires
 repair_design_helper
