@@ -129,9 +129,14 @@ First review
        report input, softmax and formatter north of the activation arm.
      - the floorplan check's density by region on the placed design, and
        the placed layout picture
-     - run 012 places at 0.66 over the whole L, with every 10 um bin under
-       70% cell area and 16 bins at 70 to 80% after repair at global
-       route; the units are not held to their bands by regions
+     - open: run 012 places at 0.66 over the whole L, with every 10 um bin
+       under 70% cell area and 16 bins at 70 to 80% after repair at global
+       route (16 again in run 015). The units are not held to their bands
+       by regions, and the floorplan check's reading of run 015's placement
+       shows them elsewhere: 24.5% of the configuration registers' area in
+       the band south of the weight arm, 0% of the formatter's in the band
+       north of the activation arm, and 4.2% of the array's in the
+       southwest quarter. Each band's density is 52 to 55%.
    * - R11
      - The unit estimates were low, near 61,000 cells at 4 columns.
      - minor

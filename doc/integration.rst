@@ -365,23 +365,27 @@ referred to the clock pin of the register nearest the mean. The flow's own
 hand-off view.
 
 ``make signoff`` builds the whole level from a clean checkout through
-``make final`` and ``make views`` and runs ``signoff run signoff/csid.toml``.
-It then runs the checks of the project, each with its test that a bad input
-is caught: the scan shift on the final database, the four-state reset
-simulation, the floorplan check and the Vt mix of the final database. It
-takes hours. It then goes on to ``make signoff-recovered``, which comes
-after the sign-off of ``csid`` because the leakage report takes the workload
-activity of that run. It runs ``make recover`` and
-``make recover-views``, signs off the recovered database with
-``signoff/csid_recovered.toml``, checks the RVT floor and runs
-``make leakage-report``.
+``make final`` and ``make views`` and runs ``signoff run signoff/csid.toml
+--record``. It then runs the checks of the project, each with its test that
+a bad input is caught: the scan shift on the final database, the four-state
+reset simulation, the floorplan check and the Vt mix of the final database.
+Beside that sign-off run it builds the recovered copy (``make recover`` and
+``make recover-views``). The recovered copy's sign-off
+(``signoff/csid_recovered.toml``), its RVT floor and ``make leakage-report``
+follow once ``csid``'s sign-off has passed, since the leakage report takes
+that run's workload activity and two sign-off runs at once would share the
+memory that each needs. ``make signoff-recovered`` runs the recovered part
+alone.
 
-``make signoff`` has not yet been run from a clean checkout. Run 013 took
-run 012's routed database through the routed ECO, and run 014 routed the
-ECO's database again to zero violations and took it through the swap stage,
-the finishing stage, the views and the recovery, one stage at a time. The
-ECO's route takes about two hours on 12 threads and 39 GB, and the whole
-level from a clean checkout about seven and a half hours.
+Run 015 ran ``make signoff`` once from a clean checkout of commit 4179184.
+It reached ``csid``'s verdict in 3 hours 32 minutes, with both detailed
+routes on 12 threads (23 and 87 minutes, peak 39 GB), and ended at
+``SIGNOFF FAIL csid``: one hold miss of 5.1 ps at FF at a scan input, port
+registers up to 70.9 ps from the mean, and clock-pin slew of 67.6 ps at TT
+on three pins. The fixes are in commits 9f563c3 (swap stage) and c03a735
+(tree stage), and the next clean-checkout run has not yet been made
+(``runs/015_clean_checkout.rst``). Runs 013 and 014, whose figures follow,
+took their stages one at a time.
 
 Measured results
 ----------------

@@ -51,3 +51,13 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 014_converged_route,swap,10.4,0.0,4.7,0,0,,5288dbd
 014_csid,signoff,8.8,0.0,4.7,0,0,16131,5288dbd
 014_recovered,signoff,8.6,0.0,4.7,0,0,16131,5288dbd
+015_clean_checkout,place,-78.8,-3159.7,-12.5,,,20664,4179184
+015_clean_checkout,cts,0.0,0.0,9.8,,,,4179184
+015_clean_checkout,grt,-1.2,-4.9,3.3,0,,21889,4179184
+015_clean_checkout,route,-50.0,-124.8,-5.1,0,0,,4179184
+015_clean_checkout,swap,10.5,0.0,-5.1,0,0,,4179184
+015_csid,signoff,10.4,0.0,-5.1,0,0,16206,4179184
+015_swapfix,swap,10.5,0.0,3.2,0,0,,9f563c3
+015_tree_fix,cts,-5.0,-12.5,7.8,,,,c03a735
+015_swapfix,signoff,10.4,0.0,3.2,0,0,16206,9f563c3
+015_tree_fix,grt,-2.8,-13.1,3.7,0,,21871,c03a735
