@@ -150,10 +150,19 @@ global route, setup / hold           -1.2 / +3.3 ps   -2.8 / +3.7 ps
 10 um bins at 70-80%, global route    16               1
 ==================================== ================ ================
 
-The 41.0 ps at SS leaves 3.5 ps under the bar at placement parasitics; in
-this run the routed figure was 34.6 ps better than the placed one. These
-fixes have not been through a route: the next clean-checkout run takes
-them.
+The same trial then took the first route's single pass (32,932
+violations, 20.7 minutes) and the ECO stage, whose extraction of those
+wires reads the port registers from -19.3 to +51.1 ps about the mean at SS
+(run 015: -17.3 to +85.1 ps at the same step), setup +9.2 ps and hold
+-29.9 ps before its 910 hold buffers. The late ones are still the
+formatter's output registers behind the one clock gate, +33 to +51 ps, so
+the tree fix halves the miss and does not yet close it. In run 015 the
+sign-off's routed figure (70.9 ps) was 14 ps under this step's; the same
+difference would put this tree near 37 ps at sign-off, which no run has
+measured. Clocking
+that gate from higher up the tree, so that its whole subtree arrives
+earlier, is the next step; it has not been written. The ECO's route, the
+swap stage and a sign-off have not been run on this trial.
 
 Pictures
 --------
