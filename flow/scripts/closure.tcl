@@ -155,7 +155,85 @@ proc clock_arrival_ps {cell} {
   return [expr {[dict get $arrival clk slow] * 1e12}]
 }
 
+# port registers clocked late
+# A clock gate whose subtree reaches port registers more than the target after the mean is clocked
+# from the net above its own, one buffer level at a time, while its port registers stay within the
+# target on the early side. On run 015 the formatter's output gate clocked its 65 port registers up
+# to 105 ps late at placement parasitics and 51 ps late at the first route's wires.
+proc clock_gate_above {cell} {
+  set net [[[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK] getNet]
+  for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc hoist_late_gates {target max_levels} {
+  set mean [mean_clock_arrival clk slow]
+  set gates [dict create]
+  dict for {cell flag} [port_registers] {
+    if {![string match *DF* [get_property [get_cells $cell] ref_name]]} continue
+    set arrival [clock_arrival_ps $cell]
+    if {$arrival eq {} || $arrival - $mean <= $target} continue
+    set gate [clock_gate_above $cell]
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] $cell
+    }
+  }
+  set hoisted 0
+  dict for {name cells} $gates {
+    set gate [[ord::get_db_block] findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    for {set level 0} {$level < $max_levels} {incr level} {
+      set arrivals [lmap cell $cells {clock_arrival_ps $cell}]
+      if {[tcl::mathfunc::max {*}$arrivals] - $mean <= $target} break
+      set net [$clock_pin getNet]
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set above [[$driver findITerm A] getNet]
+      $clock_pin connect $above
+      refresh_parasitics
+      sta::worst_slack_cmd max
+      set arrivals [lmap cell $cells {clock_arrival_ps $cell}]
+      if {$mean - [tcl::mathfunc::min {*}$arrivals] > $target} {
+        $clock_pin connect $net
+        refresh_parasitics
+        sta::worst_slack_cmd max
+        break
+      }
+      incr hoisted
+      puts [format "closure: clock gate %s now on %s, its %d port registers %.1f to %+.1f ps about the mean" \
+        $name [$above getName] [llength $cells] [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+    }
+  }
+  puts "closure: [dict size $gates] clock gates behind late port registers, $hoisted levels taken away"
+  return $hoisted
+}
+
 proc balance_port_registers {buffer target max_stages} {
+  hoist_late_gates $target 3
   set mean [mean_clock_arrival clk slow]
   set groups [dict create]
   dict for {cell flag} [port_registers] {
