@@ -383,8 +383,9 @@ routes on 12 threads (23 and 87 minutes, peak 39 GB), and ended at
 ``SIGNOFF FAIL csid``: one hold miss of 5.1 ps at FF at a scan input, port
 registers up to 70.9 ps from the mean, and clock-pin slew of 67.6 ps at TT
 on three pins. The fixes are in commits 9f563c3 (swap stage) and c03a735
-(tree stage, which leaves the formatter's output registers at +51.1 ps at
-the first route's extraction, so the port skew is not yet closed), and the
+(tree stage, which left the formatter's output registers at +51.1 ps at
+the first route's extraction) and e4fa890 (that clock gate clocked one
+level higher, 31.4 ps at the tree stage, not yet routed), and the
 next clean-checkout run has not yet been made
 (``runs/015_clean_checkout.rst``). Runs 013 and 014, whose figures follow,
 took their stages one at a time.

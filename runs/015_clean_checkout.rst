@@ -159,10 +159,25 @@ formatter's output registers behind the one clock gate, +33 to +51 ps, so
 the tree fix halves the miss and does not yet close it. In run 015 the
 sign-off's routed figure (70.9 ps) was 14 ps under this step's; the same
 difference would put this tree near 37 ps at sign-off, which no run has
-measured. Clocking
-that gate from higher up the tree, so that its whole subtree arrives
-earlier, is the next step; it has not been written. The ECO's route, the
-swap stage and a sign-off have not been run on this trial.
+measured.
+
+Commit e4fa890 therefore clocks a gate whose subtree reaches port
+registers more than 20 ps after the mean from the net above its own, one
+buffer level at a time (up to three), while those registers stay within
+20 ps on the early side (``hoist_late_gates`` in
+``flow/scripts/closure.tcl``, run by the closure stage and the ECO ahead of
+the early-register balancing). On the same tree it took the formatter's
+gate one level up, to -9.0 to +8.8 ps about the mean, and one
+configuration gate with a single port register::
+
+    closure: clock gate _173494_ now on delaynet_50_clk, its 65 port registers -9.0 to +8.8 ps about the mean
+    closure: port registers from -18.1 to +31.5 ps about the mean
+    closure: after closure, setup WNS -5.0 ps, TNS -12.5 ps at the slow corner
+    closure: after closure, hold WNS 9.2 ps, TNS 0.0 ps at the fast corner
+
+and the tree report read the port registers at most 31.4 ps from the mean
+at SS and 26.3 ps at FF (41.0 and 35.0 without it). This was judged at the
+tree stage only: neither a route nor a sign-off has been run with it.
 
 Pictures
 --------
