@@ -63,3 +63,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 015_tree_fix,grt,-2.8,-13.1,3.7,0,,21871,c03a735
 015_tree_fix,eco_routed,9.2,0.0,-29.9,,,,c03a735
 015_tree_fix_hoist,cts,-5.0,-12.5,9.2,,,,e4fa890
+017_region_guides_rA,gp,,,,,,19892,5f9e6aa
