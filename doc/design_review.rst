@@ -136,7 +136,12 @@ First review
        shows them elsewhere: 24.5% of the configuration registers' area in
        the band south of the weight arm, 0% of the formatter's in the band
        north of the activation arm, and 4.2% of the array's in the
-       southwest quarter. Each band's density is 52 to 55%.
+       southwest quarter. Each band's density is 52 to 55%. Run 017 held
+       the units to their bands by regions: the placer treats them as
+       fences, the configuration registers (3,058 um2) took the south band
+       to 69.1% before the tree and repair, the north band held 25.7%, and
+       the repair after placement crashed, so the plan's bands are not
+       held and the spread placement stands.
    * - R11
      - The unit estimates were low, near 61,000 cells at 4 columns.
      - minor
