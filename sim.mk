@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG ?= signoff/csid.toml
 
-.PHONY: cases model-test unit bench mutants coverage xcheck xcheck-fails ci ci-function ci-layout
+.PHONY: cases model-test unit bench mutants coverage xcheck xcheck-fails ci ci-function ci-tests ci-layout
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -31,10 +31,14 @@ model-check:
 # the checks on the cores that are left.
 CI_CORES ?= $(shell n=$$(nproc); echo $$(( n > 10 ? n - 8 : 2 )))
 
+# The sign-off command's function group starts at once, since its mutant analysis takes most of the
+# branch; the model's checks, the unit benches and the four-state reset simulation run beside it.
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function ci-tests ci-layout
 
-ci-function: model-check unit xcheck
+ci-tests: model-check unit xcheck
+
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES)
 
 ci-layout:
