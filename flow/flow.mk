@@ -24,7 +24,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -97,6 +97,10 @@ eco-route:
 
 eco-route-run:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+
+# a route stopped with ROUTE_SNAPSHOTS=1 set goes on from the newest pass that the router wrote
+eco-route-resume:
+	ECO_ROUTE_RESUME=1 ROUTE_SNAPSHOTS=1 $(MAKE) eco-route
 
 # Vt swaps within the footprints for what the routed parasitics still miss, up to 10 ps of setup and
 # 5 ps of hold slack: on run 014 the stage mended only the misses at first and left +1.7 ps and

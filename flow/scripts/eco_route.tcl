@@ -1,5 +1,30 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_edit.odb 5_1_grt.sdc
+# With ROUTE_SNAPSHOTS = 1 the router writes the database after each of its passes into
+# 5_5_snapshots, so that a stopped route leaves one; ECO_ROUTE_RESUME = 1 starts from the newest
+# of them with its wires kept. Tried on a small example design only, not yet on csid.
+set snapshot_dir [file join $::env(RESULTS_DIR) 5_5_snapshots]
+proc newest_snapshot {dir} {
+  set best ""
+  set best_iter -1
+  foreach path [glob -nocomplain [file join $dir drt_iter*.odb]] {
+    if {[regexp {drt_iter([0-9]+)\.odb$} $path -> iter] && $iter > $best_iter} {
+      set best $path
+      set best_iter $iter
+    }
+  }
+  return $best
+}
+if {[env_var_equals ECO_ROUTE_RESUME 1]} {
+  set snapshot [newest_snapshot $snapshot_dir]
+  if {$snapshot eq ""} {
+    error "eco: ECO_ROUTE_RESUME is set and $snapshot_dir holds no snapshot"
+  }
+  puts "eco: resuming from $snapshot"
+  load_design [file join 5_5_snapshots [file tail $snapshot]] 5_1_grt.sdc
+  set ::env(ECO_ROUTE_KEEP_WIRES) 1
+} else {
+  load_design 5_4_eco_edit.odb 5_1_grt.sdc
+}
 
 # The router is given the changed database with every signal wire removed and the guides kept. Run on
 # the routed wires as they were, its first pass took as long as a full one and then crashed in its
@@ -24,6 +49,11 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {[env_var_equals ROUTE_SNAPSHOTS 1]} {
+  file mkdir $snapshot_dir
+  detailed_route_debug -snapshot_dir $snapshot_dir
+  set_debug_level DRT snapshot 1
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1 {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_route_antennas.log
@@ -35,3 +65,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
+# the finished route makes the snapshots obsolete
+file delete -force $snapshot_dir
