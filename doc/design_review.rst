@@ -38,7 +38,8 @@ First review
        ``test=workload``; placed timing of the broadcast stage
      - assertion held in every bench run; routed setup met at SS in the
        sign-off runs of run 014, of ``csid`` and of the recovered database,
-       on a route with no violation
+       on a route with no violation, and again in run 016's ``make
+       signoff`` from a clean checkout (+6.5 ps at SS in both)
    * - R2
      - A registered ``eig_ready`` told the output stage of a transfer one
        cycle late, so a beat was sent twice or lost when the precoder
@@ -157,7 +158,9 @@ First review
      - hold at FF on macro pins in every report from the clock tree on
      - met on every macro pin in the sign-off runs of run 014, of
        ``csid`` and of the recovered database, routed with extracted
-       parasitics
+       parasitics, and again in run 016 from a clean checkout, with the
+       SRAM clock pins on buffers of their own (the worst hold at FF,
+       +5.9 ps, is at ``u_abank3.read_done``, a register beside the macro)
 
 Second set of cases
 -------------------

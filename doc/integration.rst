@@ -4,10 +4,10 @@ Integration notes
 The baseband holds four instances of ``csid``, one for each carrier. Each
 instance is a flat ASAP7 hard block with eight fakeram_256x64 SRAMs, timed at
 889 ps at SS (0.63 V, 100 C) with hold also checked at FF. The database to be
-handed off is the leakage-recovered one of run 014 (release 1.1), which the
+handed off is the leakage-recovered one of run 016 (release 1.2), which the
 sign-off command passes (``SIGNOFF PASS csid_recovered``), as it passes
 ``csid``'s final database.
-The measured figures on this page come from run 014 unless another run is
+The measured figures on this page come from run 016 unless another run is
 named. The ports, frames,
 registers and reset behaviour are specified in Interface of csid.
 
@@ -38,7 +38,7 @@ Signal pins are fixed on the die edge, on M4 along the west edge and the west
 side of the notch, and on M5 along the south edge and the south side of the
 notch. The north and east edges carry no pins. The floorplan script computes
 the positions from the outline, and the leakage recovery keeps them. The
-table gives the pin centres of run 012, which runs 013 and 014 keep, in um from the
+table gives the pin centres of run 012, which runs 013 to 016 keep, in um from the
 lower left corner.
 
 ===================== ===== ================================================ =====================
@@ -219,42 +219,42 @@ checks this against its frozen table. The specification requires at least
 ``make leakage-report`` gives the Vt mix, the leakage at TT by flavour and by
 unit, and the total power at TT and SS, before and after recovery, from the
 workload activity of the bench (``test=workload``). It writes
-``build/flow/reports/asap7/csid/recovered/leakage/leakage.rst``. On run 014
-the recovery took 34,600 of 113,607 cells to RVT, and the standard cells'
-leakage at TT fell from 231.3 to 200.0 uW. The SRAMs' leakage comes from
+``build/flow/reports/asap7/csid/recovered/leakage/leakage.rst``. On run 016
+the recovery took 34,376 of 114,263 cells to RVT, and the standard cells'
+leakage at TT fell from 237.3 to 206.3 uW. The SRAMs' leakage comes from
 their typical view alone and is an estimate.
 
 ================= ======= ======= ======= ======= ======== ========
 Flavor            Cells   Share   Cells   Share   TT uW    TT uW
                   before  before  after   after   before   after
 ================= ======= ======= ======= ======= ======== ========
-SLVT              8,304   7.3%    7,729   6.8%    88.6     83.2
-LVT               104,684 92.1%   70,659  62.2%   142.7    113.7
-RVT               619     0.5%    35,219  31.0%   0.0      3.1
+SLVT              8,605   7.5%    8,036   7.0%    94.7     89.4
+LVT               104,612 91.6%   70,805  62.0%   142.6    113.8
+RVT               1,046   0.9%    35,422  31.0%   0.0      3.1
 SRAM (8)                                          1,031.2  1,031.2
-total             113,607         113,607         1,262.5  1,231.2
+total             114,263         114,263         1,268.5  1,237.5
 ================= ======= ======= ======= ======= ======== ========
 
 ==================== ====== ========== ========= ======== ========
 Unit                 Cells  RVT before RVT after TT uW    TT uW
                                                  before   after
 ==================== ====== ========== ========= ======== ========
-u_engine.u_requant   27,493 0.2%       11.3%     62.2     59.2
-u_config             26,250 0.4%       49.9%     39.7     30.2
-u_engine.u_array     20,022 0.3%       31.5%     35.6     29.0
-u_engine.u_softmax   13,334 0.4%       22.9%     33.9     30.8
-clock tree           3,790  0.4%       0.4%      26.2     26.2
-u_formatter          4,651  0.9%       48.2%     7.5      5.6
-u_engine.u_writer    2,163  1.2%       47.7%     3.5      2.5
-u_engine.u_router    2,853  0.3%       12.1%     3.1      2.9
-u_ring               1,499  1.1%       66.9%     2.7      1.5
-u_engine.u_sequencer 1,479  0.5%       58.9%     2.7      1.5
-u_report_in          1,445  1.7%       22.4%     2.3      2.0
-SRAM banks, others   8,628                       1,043.2  1,039.9
+u_engine.u_requant   27,673 0.4%       11.0%     66.9     64.0
+u_config             26,201 0.3%       49.4%     39.6     30.3
+u_engine.u_array     20,152 0.5%       32.4%     35.4     28.7
+u_engine.u_softmax   13,498 0.5%       23.1%     35.4     32.2
+clock tree           3,836  0.8%       0.8%      25.9     25.9
+u_formatter          5,098  0.8%       47.2%     8.0      6.0
+u_engine.u_writer    2,143  0.3%       47.4%     3.6      2.6
+u_engine.u_router    2,879  0.5%       11.1%     3.0      2.8
+u_ring               1,512  1.1%       67.4%     2.7      1.5
+u_engine.u_sequencer 1,403  2.1%       56.7%     2.6      1.5
+u_report_in          1,315  5.6%       44.5%     2.1      1.6
+SRAM banks, others   8,553                       1,043.4  1,040.6
 ==================== ====== ========== ========= ======== ========
 
-Total power from the same activity was 54.23 mW before and 53.97 mW after at
-TT, and 50.61 and 50.09 mW at SS.
+Total power from the same activity was 54.52 mW before and 54.26 mW after at
+TT, and 50.87 and 50.35 mW at SS.
 
 Scan test
 ---------
@@ -273,8 +273,8 @@ The stitching writes the chain list
 flop with its chain, its position (0 next to ``scan_in``) and its instance
 name. The lengths follow the placement and must be read from the list of the
 build that is handed off. The recovery keeps the logic, and the list of the
-base build holds for the recovered database. The chains of run 012, which
-runs 013 and 014 keep, are:
+base build holds for the recovered database. The chains of run 016, whose
+lengths are those of runs 012 to 015, are:
 
 ===== ========== ====== ===========================
 Chain Clock      Flops  ``scan_out`` to ``scan_in``
@@ -377,53 +377,52 @@ that run's workload activity and two sign-off runs at once would share the
 memory that each needs. ``make signoff-recovered`` runs the recovered part
 alone.
 
-Run 015 ran ``make signoff`` once from a clean checkout of commit 4179184.
-It reached ``csid``'s verdict in 3 hours 32 minutes, with both detailed
-routes on 12 threads (23 and 87 minutes, peak 39 GB), and ended at
-``SIGNOFF FAIL csid``: one hold miss of 5.1 ps at FF at a scan input, port
-registers up to 70.9 ps from the mean, and clock-pin slew of 67.6 ps at TT
-on three pins. The fixes are in commits 9f563c3 (swap stage) and c03a735
-(tree stage, which left the formatter's output registers at +51.1 ps at
-the first route's extraction) and e4fa890 (that clock gate clocked one
-level higher, 31.4 ps at the tree stage, not yet routed), and the
-next clean-checkout run has not yet been made
-(``runs/015_clean_checkout.rst``). Runs 013 and 014, whose figures follow,
-took their stages one at a time.
+Run 015 ran ``make signoff`` once from a clean checkout of commit 4179184
+and ended at ``SIGNOFF FAIL csid``: one hold miss of 5.1 ps at FF at a scan
+input, port registers up to 70.9 ps from the mean, and clock-pin slew of
+67.6 ps at TT on three pins (``runs/015_clean_checkout.rst``). Commits
+9f563c3 (swap stage), c03a735 and e4fa890 (tree stage) mend them. Run 016
+ran ``make signoff`` again from a clean checkout of commit 7192b95. It
+reached ``csid``'s verdict in 3 hours 29 minutes, with both detailed routes
+on 12 threads (23 and 89 minutes, peak 39.4 GB), and ended after 4 hours
+13 minutes with ``SIGNOFF PASS`` for both databases and every check of the
+project passing (``runs/016_clean_checkout_pass.rst``).
 
 Measured results
 ----------------
 
 The SRAM Liberty view is typical only, and the timing of the SRAM paths and
 the power are estimates. The IR drop takes each SRAM at 1.6 mW, as the
-specification sets. The figures are from the sign-off runs of run 014
+specification sets. The figures are from the sign-off runs of run 016
 (``signoff run signoff/csid.toml`` and ``signoff run
-signoff/csid_recovered.toml``, both ``SIGNOFF PASS``).
+signoff/csid_recovered.toml`` within ``make signoff``, both ``SIGNOFF
+PASS``).
 
 =================================== ========================= ================ ================
 Figure                              Limit                     ``csid``         Recovered
 =================================== ========================= ================ ================
-setup slack, routed, SS, func       0 or more                 +8.8 ps          +8.6 ps
-setup slack, routed, SS, shift      0 or more                 +224.3 ps        +212.1 ps
-hold slack, routed, FF              0 or more                 +4.7 ps          +4.7 ps
-hold slack, routed, SS              0 or more                 +18.2 ps         +18.1 ps
-port register skew, SS / FF         44.45 ps                  31.5 / 34.3 ps   31.5 / 34.3 ps
-mean ``clk`` arrival at the                                   431.6 ps         431.6 ps
+setup slack, routed, SS, func       0 or more                 +6.5 ps          +6.5 ps
+setup slack, routed, SS, shift      0 or more                 +241.7 ps        +229.3 ps
+hold slack, routed, FF              0 or more                 +5.9 ps          +6.7 ps
+hold slack, routed, SS              0 or more                 +16.1 ps         +19.5 ps
+port register skew, SS / FF         44.45 ps                  23.8 / 24.6 ps   23.8 / 24.6 ps
+mean ``clk`` arrival at the                                   453.0 ps         453.0 ps
 registers, SS
-clock-pin slew, TT                  60 ps                     51.2 ps          51.2 ps
-register skew, SS                                             107.6 ps         107.6 ps
+clock-pin slew, TT                  60 ps                     41.1 ps          41.1 ps
+register skew, SS                                             149.9 ps         149.9 ps
 router violations                   none                      0                0
 DRC                                 no rule beyond a stock    none             none
                                     block (111 of 551
                                     windows)
 LVS                                 clean                     clean            clean
-static IR drop, VSS                 2%                        1.66%            1.65%
-static IR drop, VDD                 2%                        0.98%            0.98%
-power at TT, sustained workload                               67.1 mW          66.9 mW
-leakage at TT, standard cells                                 231.3 uW         200.0 uW
-cells, without taps, fill and                                 113,607          113,607
+static IR drop, VSS                 2%                        1.59%            1.58%
+static IR drop, VDD                 2%                        0.96%            0.96%
+power at TT, sustained workload                               67.4 mW          67.1 mW
+leakage at TT, standard cells                                 237.3 uW         206.3 uW
+cells, without taps, fill and                                 114,263          114,263
 decap
-SLVT share                          35% at most               7.3%             6.8%
-RVT share                           30% at least after        0.5%             31.0%
+SLVT share                          35% at most               7.5%             7.0%
+RVT share                           30% at least after        0.9%             31.0%
                                     recovery
 scan shift simulation               passes                    2,288 bits       same chains
 =================================== ========================= ================ ================

@@ -64,3 +64,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 015_tree_fix,eco_routed,9.2,0.0,-29.9,,,,c03a735
 015_tree_fix_hoist,cts,-5.0,-12.5,9.2,,,,e4fa890
 017_region_guides_rA,gp,,,,,,19892,5f9e6aa
+016_clean_checkout,cts,-5.0,-12.5,9.2,,,,7192b95
+016_clean_checkout,grt,-2.7,-17.5,2.3,0,,21872,7192b95
+016_clean_checkout,eco_routed,1.0,0.0,10.0,,,,7192b95
+016_clean_checkout,swap,6.7,0.0,5.9,0,0,,7192b95
+016_csid,signoff,6.5,0.0,5.9,0,0,16200,7192b95
+016_recovered,signoff,6.5,0.0,6.7,0,0,16200,7192b95

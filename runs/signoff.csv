@@ -2,34 +2,34 @@ name,figure,value
 csid,bench_array_columns,3
 csid,bench_report_cycles,7412
 csid,bench_reports_behind_answer,3
-csid,cell_area_um2,16130.8
+csid,cell_area_um2,16199.9
 csid,core_area_um2,50346.5
 csid,die_area_um2,52359.7
 csid,excepted_endpoints,2066
 csid,exceptions,10
-csid,hold_slack_ns,0.004675
+csid,hold_slack_ns,0.005875
 csid,max_delays_ns,0.889
 csid,period_ns,0.889
-csid,power_mw,67.1065
+csid,power_mw,67.4046
 csid,report_cycles_x_columns,22236
-csid,setup_slack_ns,0.008838
+csid,setup_slack_ns,0.006522
 csid,synth_cells,103312
 csid,timed_endpoints,68739
-csid,wire_length_um,717984
+csid,wire_length_um,719505
 csid_recovered,bench_array_columns,3
 csid_recovered,bench_report_cycles,7412
 csid_recovered,bench_reports_behind_answer,3
-csid_recovered,cell_area_um2,16130.8
+csid_recovered,cell_area_um2,16199.9
 csid_recovered,core_area_um2,50346.5
 csid_recovered,die_area_um2,52359.7
 csid_recovered,excepted_endpoints,2066
 csid_recovered,exceptions,10
-csid_recovered,hold_slack_ns,0.004675
+csid_recovered,hold_slack_ns,0.00674
 csid_recovered,max_delays_ns,0.889
 csid_recovered,period_ns,0.889
-csid_recovered,power_mw,66.8535
+csid_recovered,power_mw,67.1456
 csid_recovered,report_cycles_x_columns,22236
-csid_recovered,setup_slack_ns,0.008614
+csid_recovered,setup_slack_ns,0.006523
 csid_recovered,synth_cells,103312
 csid_recovered,timed_endpoints,68739
-csid_recovered,wire_length_um,717984
+csid_recovered,wire_length_um,719505
