@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG ?= signoff/csid.toml
 
-.PHONY: cases model-test unit bench mutants coverage xcheck xcheck-fails ci ci-function ci-tests ci-layout
+.PHONY: cases model-test unit bench mutants coverage xcheck xcheck-fails ci ci-function ci-tests ci-layout ci-early ci-floorplan
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -20,8 +20,11 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage
 
+# the RTL of DESIGN_JSON: the released one, or a variant's copy (make lp-xcheck)
+RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
 xcheck:
-	scripts/xcheck.sh build/xcheck
+	scripts/xcheck.sh build/xcheck "$(RTL_FILES)"
 
 model-check:
 	$(PYTHON) model/test_model.py
@@ -41,10 +44,19 @@ ci-tests: model-check unit xcheck
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES)
 
+# CI takes the flow through global placement, where the scan chains are stitched. The early sign-off
+# run reads that database; the floorplan check needs legal rows, so it reads the same placement
+# legalized without the flow's repair, beside the early run.
 ci-layout:
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) place-gp
+	$(MAKE) -j2 ci-early ci-floorplan
+
+ci-early:
+	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
+
+ci-floorplan:
+	$(MAKE) legalize-gp
+	$(MAKE) check-floorplan FLOORPLAN_ODB=$(RESULTS)/3_8_legalized_gp.odb
 
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
@@ -62,7 +74,7 @@ scan-shift-fails: scan-shift
 # a skid buffer whose valid keeps its state through reset must fail the check
 xcheck-fails:
 	mkdir -p build/xcheck_bad
-	sed 's/^      out_valid <= 1.b0;/      out_valid <= out_valid;/' rtl/csid_skid.sv > build/xcheck_bad/csid_skid.sv
+	sed 's/^      out_valid <= 1.b0;/      out_valid <= out_valid;/' $(filter %/csid_skid.sv,$(RTL_FILES)) > build/xcheck_bad/csid_skid.sv
 	grep -q 'out_valid <= out_valid;' build/xcheck_bad/csid_skid.sv
-	files=$$($(PYTHON) -c 'import json; print(" ".join(f.replace("rtl/csid_skid.sv", "build/xcheck_bad/csid_skid.sv") for f in json.load(open("design.json"))["files"]))'); \
+	files="$(patsubst %/csid_skid.sv,build/xcheck_bad/csid_skid.sv,$(RTL_FILES))"; \
 	if scripts/xcheck.sh build/xcheck_bad "$$files"; then echo "xcheck-fails: not caught"; exit 1; else echo "xcheck-fails: caught"; fi

@@ -24,7 +24,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -50,6 +50,13 @@ floorplan: synth
 place: floorplan
 	$(ORFS) do-place
 	$(MAKE) place-report
+
+# the flow through global placement alone, with the scan chains stitched (CI)
+place-gp: floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+legalize-gp:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/legalize_gp.tcl RUN_LOG_NAME_STEM=3_8_legalize_gp
 
 place-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_7_report_placed
@@ -138,11 +145,14 @@ views:
 	ls -l $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/csid_func.sdc \
 		$(RESULTS)/csid_shift.sdc $(RESULTS)/csid.lef $(RESULTS)/csid_slow.lib $(RESULTS)/csid_fast.lib
 
+EARLY_ODB ?= $(RESULTS)/3_place.odb
+FLOORPLAN_ODB ?= $(RESULTS)/3_place.odb
+
 early:
-	signoff run signoff/csid.toml --early $(RESULTS)/3_place.odb --out build/signoff/csid_early
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB) --out build/signoff/csid_early
 
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb \
+	openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_ODB) \
 		--synth $(RESULTS)/1_synth.odb --chains $(RESULTS)/scan_chains.txt
 
 # the check must reject a rectangular die with misplaced pins and a lone macro
@@ -184,3 +194,25 @@ signoff-csid:
 # one stage alone, restarted from the saved database of the stage before it
 stage-%:
 	$(ORFS) do-$*
+
+# Release 1.3, the low-power variant: the released RTL with eco/lp_power.patch applied to a copy in
+# build/lp/rtl, built as flow variant lp and recovered as lp_recovered, each with a sign-off
+# configuration of its own, so that release 1.2 stays buildable beside it. Any target of this file
+# runs on the variant as lp-TARGET, for example make lp-place or make lp-signoff.
+LP_SRC = build/lp
+LP_JSON = $(LP_SRC)/design.json
+LP_ARGS = FLOW_VARIANT=lp DESIGN_JSON=$(LP_JSON) SIGNOFF_CONFIG=signoff/csid_lp.toml \
+	RECOVER_VARIANT=lp_recovered RECOVER_CONFIG=signoff/csid_lp_recovered.toml SIGNOFF_NAME=csid_lp
+
+# the copies are rewritten only where their content changes, since ORFS remakes synthesis by date
+lp-rtl:
+	rm -rf $(LP_SRC)/patched
+	mkdir -p $(LP_SRC)/patched $(LP_SRC)/rtl
+	cp -r rtl $(LP_SRC)/patched/rtl
+	patch -p1 -s -d $(LP_SRC)/patched < eco/lp_power.patch
+	rsync -rc --delete $(LP_SRC)/patched/rtl/ $(LP_SRC)/rtl/
+	$(PYTHON) scripts/variant_json.py design.json $(LP_SRC) > $(LP_JSON).new
+	if cmp -s $(LP_JSON).new $(LP_JSON); then rm $(LP_JSON).new; else mv $(LP_JSON).new $(LP_JSON); fi
+
+lp-%: lp-rtl
+	$(MAKE) $* $(LP_ARGS)

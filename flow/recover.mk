@@ -9,7 +9,11 @@ RECOVER_INPUT_SDC ?= $(RESULTS)/6_final.sdc
 RECOVER_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 RECOVER_SPEF_FAST ?= $(RESULTS)/6_final.spef
 RECOVER_RVT_TARGET ?= 31
-RECOVER_ACTIVITY ?= build/signoff/csid/activity/activity.tcl
+# the sign-off configuration of the recovered copy, and the name of the main database's sign-off run
+# whose workload activity the leakage report takes (release 1.3: make lp-signoff sets both)
+RECOVER_CONFIG ?= signoff/csid_recovered.toml
+SIGNOFF_NAME ?= csid
+RECOVER_ACTIVITY ?= build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
 
 .PHONY: recover recover-swap recover-finish recover-views recover-vt-mix recover-vt-mix-fails leakage-report signoff-recovered recover-build signoff-recovered-run
 
@@ -59,5 +63,5 @@ recover-build:
 	$(MAKE) recover-views
 
 signoff-recovered-run:
-	signoff run signoff/csid_recovered.toml $(SIGNOFF_RECORD)
+	signoff run $(RECOVER_CONFIG) $(SIGNOFF_RECORD)
 	$(MAKE) recover-vt-mix recover-vt-mix-fails leakage-report

@@ -1,4 +1,4 @@
-include = ["signoff/csid.limits.toml", "signoff/csid_bumps.toml"]
+include = ["signoff/csid.limits.toml", "signoff/csid_bumps.toml", "signoff/csid_common.toml"]
 design = "design.json"
 # about 115,000 cells after the tree and repair, flat
 patience = 4
@@ -7,52 +7,3 @@ patience = 4
 synth = "build/flow/results/asap7/csid/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/csid/base/6_final.odb"
 gds = "build/flow/results/asap7/csid/base/6_final.gds"
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/csid_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/csid_shift.sdc"]
-
-# test_mode bypasses the reset synchronizers, so in shift the resets reach the registers as plain inputs
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes both resets past their synchronizers during scan shift"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each taken through csid_sync in every clock that it resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_request_fifo.write_gray", "u_ring.u_request_fifo.read_gray", "u_ring.u_response_fifo.write_gray", "u_ring.u_response_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_ctrl.link_request"]
-reason = "ring request to reset the core side of the FIFOs, held for three ring cycles"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_request_fifo.entries", "u_ring.u_response_fifo.entries"]
-reason = "FIFO words, read only behind the synchronized write pointer"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops and are stitched into chains after synthesis; scan_out is tied low in the RTL"
-
-[[retimed]]
-registers = ["u_engine.u_softmax.g_lane*.u_lane.scaled_fraction"]
-reason = "synthesis merges the exponent table's index bits into the table's read port, so the register sits after the table as table_value and table_delta"

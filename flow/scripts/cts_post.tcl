@@ -15,7 +15,11 @@ set register_mean [mean_clock_arrival clk slow]
 set macro_buffer BUFx12f_ASAP7_75t_L
 # the buffer's own delay at the slow corner, counted into the choice of net
 set macro_buffer_ps 15.0
-set target [expr {$register_mean - $lead - $macro_buffer_ps}]
+# A macro's own clock gate takes the tap buffer's place, sized to drive the macro's 25 fF clock pin
+# as the buffer did: at the slow corner's Liberty, 20 ps slew and 25 fF, ICGx8DC gives 32 ps of
+# delay and 38 ps of slew, and ICGx1, as synthesized, 131 and 268 ps.
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
+set macro_gate_ps 32.0
 
 set tree_nets {}
 set pending [list [$block findNet clk]]
@@ -34,11 +38,16 @@ while {[llength $pending]} {
     lappend pending $next
   }
 }
-puts "cts: [llength $tree_nets] buffer nets in the clk tree, register mean [format %.1f $register_mean] ps, macro target [format %.1f $target] ps"
+puts "cts: [llength $tree_nets] buffer nets in the clk tree, register mean [format %.1f $register_mean] ps, macro pins at [format %.1f [expr {$register_mean - $lead}]] ps"
 
 foreach entry $::macro_clock_pins {
-  lassign $entry name root
+  lassign $entry name root gate
   set pin [[$block findInst $name] findITerm clk]
+  if {$gate ne ""} {
+    set target [expr {$register_mean - $lead - $macro_gate_ps}]
+  } else {
+    set target [expr {$register_mean - $lead - $macro_buffer_ps}]
+  }
   lassign [$pin getAvgXY] found pin_x pin_y
   set best {}
   set best_cost 1e9
@@ -56,6 +65,20 @@ foreach entry $::macro_clock_pins {
     error "cts: no tree net found for $name/clk"
   }
   lassign $best net arrival distance
+  if {$gate ne ""} {
+    set gate_inst [$block findInst $gate]
+    set gate_master [[ord::get_db] findMaster $macro_gate_cell]
+    if {$gate_master eq "NULL"} {
+      error "cts: no master $macro_gate_cell"
+    }
+    $gate_inst swapMaster $gate_master
+    [$gate_inst findITerm CLK] connect $net
+    $gate_inst setLocation $pin_x $pin_y
+    $gate_inst setPlacementStatus PLACED
+    puts [format "cts: %s/clk through its gate %s (%s) on %s, driver at %.1f ps, %.1f um away" $name $gate \
+      $macro_gate_cell [$net getName] $arrival $distance]
+    continue
+  }
   set tap macro_clk_$name
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] $tap]
   set tap_net [odb::dbNet_create $block ${tap}_net]

@@ -1,0 +1,32 @@
+"""Write a design description whose RTL files are the copies under a variant's folder.
+
+usage: variant_json.py DESIGN_JSON FOLDER > FOLDER/design.json
+
+Every entry of "files" that lies under rtl/ is taken from FOLDER/rtl/ instead; a listed copy that
+does not exist is an error. Everything else (bench, cases, model, flow) stays as it is.
+"""
+import json
+import os
+import sys
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    source, folder = sys.argv[1], sys.argv[2]
+    with open(source) as handle:
+        design = json.load(handle)
+    files = []
+    for name in design["files"]:
+        if name.startswith("rtl/"):
+            name = os.path.join(folder, name)
+            if not os.path.isfile(name):
+                sys.exit(f"variant_json: {name} is missing")
+        files.append(name)
+    design["files"] = files
+    json.dump(design, sys.stdout, indent=2)
+    sys.stdout.write("\n")
+
+
+if __name__ == "__main__":
+    main()
