@@ -2,7 +2,13 @@ foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
 read_db $::env(POWER_ODB)
-read_spef $::env(POWER_SPEF)
+# A database before routing (POWER_SPEF empty) is read with the flow's placement estimates.
+if {$::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+} else {
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+  source [file join [file dirname [info script]] .. flow scripts layer_rc.tcl]
+}
 
 # functional mode, as sign-off times power
 set ::env(SIGNOFF_MODE) func
@@ -10,6 +16,9 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
+if {$::env(POWER_SPEF) eq ""} {
+  estimate_parasitics -placement
+}
 
 # The activity file is the one that sign-off writes from the bench's workload run. It fills
 # ::so::activity, keyed by pin name, and sets every pin that it names.
