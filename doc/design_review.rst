@@ -130,19 +130,20 @@ First review
        report input, softmax and formatter north of the activation arm.
      - the floorplan check's density by region on the placed design, and
        the placed layout picture
-     - open: run 012 places at 0.66 over the whole L, with every 10 um bin
-       under 70% cell area and 16 bins at 70 to 80% after repair at global
-       route (16 again in run 015). The units are not held to their bands
-       by regions, and the floorplan check's reading of run 015's placement
-       shows them elsewhere: 24.5% of the configuration registers' area in
-       the band south of the weight arm, 0% of the formatter's in the band
-       north of the activation arm, and 4.2% of the array's in the
-       southwest quarter. Each band's density is 52 to 55%. Run 017 held
-       the units to their bands by regions: the placer treats them as
-       fences, the configuration registers (3,058 um2) took the south band
-       to 69.1% before the tree and repair, the north band held 25.7%, and
-       the repair after placement crashed, so the plan's bands are not
-       held and the spread placement stands.
+     - closed: the finding's case, the southwest quarter far above the
+       average while the bands beside the arms held little, no longer
+       stands. Run 012 places at 0.66 over the whole L, and the floorplan
+       check's reading of run 016's placement gives every region 52.3 to
+       55.1% cell area of its rows (southwest quarter 55.1%). The fix's
+       bands are not built: the units are spread, with 24.5% of the
+       configuration registers' area in the band south of the weight arm,
+       0% of the formatter's in the band north of the activation arm and
+       4.2% of the array's in the southwest quarter. Run 017 held the units
+       to their bands by regions, which the placer treats as fences: the
+       configuration registers (3,058 um2) took the south band to 69.1%
+       before the tree, the north band held 25.7%, and the repair after
+       placement crashed. The plan's floorplan section now says where the
+       units lie as built.
    * - R11
      - The unit estimates were low, near 61,000 cells at 4 columns.
      - minor

@@ -246,6 +246,14 @@ data. A read issued in cycle t returns its word from the read register in
 cycle t+3, and a write issued in cycle t is in the array after the edge that
 ends cycle t+1. ``test_mode`` holds the macro's enable low.
 
+In release 1.3 (the RTL patch ``eco/lp_power.patch``), each macro's clock
+passes through a clock gate of its own, opened by the registered enable, so
+that the macro is clocked only on a cycle with an access. The gate's enable
+is a register output, settled a cycle ahead of the edge that it passes. The
+flow keeps the gate out of the tree builder's reach with the macro, and hangs
+it on the register tree beside the macro's clock pin in place of the tap
+buffer, sized to ICGx8DC (Timing budgets).
+
 =============== ============================== ===========================
 Bank            Contents                       Access
 =============== ============================== ===========================
@@ -290,7 +298,8 @@ ring to core crossings                  bounded at one core period (889 ps), Gra
 ======================================= =========================================================
 
 The SRAM clock pins are taken from the tree about 70 ps ahead of the register
-leaves. This gives the macros' 50 ps input hold its margin without buffer
+leaves, each through a BUFx12f beside the pin, or in release 1.3 through the
+macro's own clock gate there. This gives the macros' 50 ps input hold its margin without buffer
 chains, and the read path gains the same time. The offset shrinks to about
 40 ps at FF, which leaves only a few picoseconds of hold margin at the macro
 inputs, so that hold is reported as its own budget from the clock tree on.
@@ -343,6 +352,36 @@ the banks form two pairs, the left bank of a pair mirrored, so that the pin
 edges of a pair face a shared 24.5 um channel where their input and read
 registers sit. Halos keep 5 um of rows clear around each macro.
 
+As built, the units are not held to these bands. The placement that signs
+off spreads every unit over the whole L (see Timing closure), so that each
+region has about the design's average density. The floorplan check's reading
+of the placed database of run 016, the clean-checkout build of release 1.2
+(runs/016_clean_checkout_pass.rst):
+
+=================================== ================== ===================
+Region                              Cell area of rows  Planned units' share
+                                                       of register area
+=================================== ================== ===================
+southwest quarter                   55.1%              array 4.2%, router
+                                                       37.1%, sequencer
+                                                       100%
+activation arm                      53.4%
+band north of the activation arm    52.7%              report input 9.9%,
+                                                       softmax 61.6%,
+                                                       formatter 0%
+weight arm                          52.3%
+band south of the weight arm        54.0%              configuration
+                                                       24.5%, model loader
+                                                       0%, ring 18.6%
+=================================== ================== ===================
+
+Region guides that held the units to their bands (run 017,
+runs/017_region_guides.rst) acted as fences in the placer: the
+configuration registers alone (3,058 um2) took the band south of the weight
+arm to 69.1% before the tree, the band north of the activation arm held
+25.7%, and the repair after placement crashed. The bands were dropped for the
+spread placement.
+
 The report and model ports lie on the west edge (reports above the
 activation arm, the model below it), the eigenvector port on the notch's two
 inner edges, and the clocks, resets, ring and scan ports on the south edge.
@@ -352,11 +391,15 @@ M9 straps, fed at the bump pads described in the integration notes.
 Timing closure
 --------------
 
-Placement runs at a target density of 0.80 with one site of padding on each
-side of every cell, which keeps every 10 um bin of the placed block under
-70% cell area. Detailed routing of a placement at 0.88 failed in the bins
-over 70%. The tree is built with ``-balance_levels``, so that the subtrees
-behind clock gates have like numbers of levels.
+Placement runs at a target density of 0.66 without the placer's
+routability mode, with one site of padding on each side of every cell in
+global and detailed placement. This spreads the cells over the whole L and
+keeps every 10 um bin of the placed block under 70% cell area before repair.
+Detailed routing of a placement at 0.88 failed in the bins over 70%, and at
+0.80 the routability mode raised any lower target back to about 0.77 and left
+the northwest corner and the east end empty. The tree is built with
+``-balance_levels``, so that the subtrees behind clock gates have like
+numbers of levels.
 
 The tree stage repairs setup at SS and hold at FF with the flow's own
 repair, on placement parasitics. A closure stage on the tree's database then

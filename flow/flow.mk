@@ -52,8 +52,11 @@ place: floorplan
 	$(MAKE) place-report
 
 # the flow through global placement alone, with the scan chains stitched (CI)
+# one ORFS call a step, since under make -j the steps of one call would run at once
 place-gp: floorplan
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io
+	$(ORFS) do-3_2_place_iop
+	$(ORFS) do-3_3_place_gp
 
 legalize-gp:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/legalize_gp.tcl RUN_LOG_NAME_STEM=3_8_legalize_gp
