@@ -24,7 +24,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place eco-place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -47,9 +47,29 @@ synth:
 floorplan: synth
 	$(ORFS) do-floorplan
 
+# A variant made as an ECO (ECO_FROM names the variant that it starts from) takes that variant's
+# placed database through flow/scripts/eco_power.tcl, as the plan's RTL freeze asks of a change to the
+# function; its own synthesis, of its patched RTL, is the sign-off's reference netlist.
+ECO_FROM ?=
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/csid/$(ECO_FROM)
+
+ifeq ($(ECO_FROM),)
 place: floorplan
 	$(ORFS) do-place
 	$(MAKE) place-report
+else
+place:
+	$(MAKE) place FLOW_VARIANT=$(ECO_FROM) DESIGN_JSON=design.json ECO_FROM=
+	$(MAKE) synth
+	$(MAKE) eco-place
+	$(MAKE) place-report
+endif
+
+eco-place:
+	mkdir -p $(RESULTS)
+	ECO_INPUT=$(abspath $(ECO_RESULTS))/3_place.odb ECO_OUTPUT=$(abspath $(RESULTS))/3_place.odb \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_power.tcl RUN_LOG_NAME_STEM=3_9_eco_power
+	cp $(ECO_RESULTS)/3_place.sdc $(ECO_RESULTS)/scan_chains.txt $(RESULTS)/
 
 # the flow through global placement alone, with the scan chains stitched (CI)
 # one ORFS call a step, since under make -j the steps of one call would run at once
@@ -204,7 +224,7 @@ stage-%:
 # runs on the variant as lp-TARGET, for example make lp-place or make lp-signoff.
 LP_SRC = build/lp
 LP_JSON = $(LP_SRC)/design.json
-LP_ARGS = FLOW_VARIANT=lp DESIGN_JSON=$(LP_JSON) SIGNOFF_CONFIG=signoff/csid_lp.toml \
+LP_ARGS = FLOW_VARIANT=lp ECO_FROM=base DESIGN_JSON=$(LP_JSON) SIGNOFF_CONFIG=signoff/csid_lp.toml \
 	RECOVER_VARIANT=lp_recovered RECOVER_CONFIG=signoff/csid_lp_recovered.toml SIGNOFF_NAME=csid_lp
 
 # the copies are rewritten only where their content changes, since ORFS remakes synthesis by date
