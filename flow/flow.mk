@@ -117,8 +117,10 @@ grt-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_grt.tcl RUN_LOG_NAME_STEM=5_1_report_grt
 
 # setup and hold repair on the routed database, whose result the later stages take as the route's
+# ECO_LATE_LEAF_HOIST=1 lets the ECO take up plain clock leaves behind late port registers too
+ECO_LATE_LEAF_HOIST ?= 0
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	LATE_LEAF_HOIST=$(ECO_LATE_LEAF_HOIST) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(MAKE) eco-route
 
 eco-route:
@@ -224,7 +226,7 @@ stage-%:
 # runs on the variant as lp-TARGET, for example make lp-place or make lp-signoff.
 LP_SRC = build/lp
 LP_JSON = $(LP_SRC)/design.json
-LP_ARGS = FLOW_VARIANT=lp ECO_FROM=base DESIGN_JSON=$(LP_JSON) SIGNOFF_CONFIG=signoff/csid_lp.toml \
+LP_ARGS = FLOW_VARIANT=lp ECO_FROM=base ECO_LATE_LEAF_HOIST=1 DESIGN_JSON=$(LP_JSON) SIGNOFF_CONFIG=signoff/csid_lp.toml \
 	RECOVER_VARIANT=lp_recovered RECOVER_CONFIG=signoff/csid_lp_recovered.toml SIGNOFF_NAME=csid_lp
 
 # the copies are rewritten only where their content changes, since ORFS remakes synthesis by date

@@ -184,9 +184,25 @@ proc clock_gate_above {cell} {
   return {}
 }
 
+# With LATE_LEAF_HOIST=1 (the routed ECO of release 1.3), late port registers on a plain leaf, with no
+# clock gate above them, take their leaf buffer up in the same way: on the ECO's placement of release
+# 1.3 the formatter's control registers on one leaf came 46.6 ps after the mean at the tree stage, and
+# taken up one level on that database they came to -1.9 to +4.7 ps.
+proc clock_leaf_of {cell} {
+  set net [[[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 proc hoist_late_gates {target max_levels} {
   set mean [mean_clock_arrival clk slow]
+  set leaves [expr {[info exists ::env(LATE_LEAF_HOIST)] && $::env(LATE_LEAF_HOIST) eq "1"}]
   set gates [dict create]
+  set pins [dict create]
   dict for {cell flag} [port_registers] {
     if {![string match *DF* [get_property [get_cells $cell] ref_name]]} continue
     set arrival [clock_arrival_ps $cell]
@@ -194,12 +210,16 @@ proc hoist_late_gates {target max_levels} {
     set gate [clock_gate_above $cell]
     if {$gate ne ""} {
       dict lappend gates [$gate getName] $cell
+      dict set pins [$gate getName] CLK
+    } elseif {$leaves && [set leaf [clock_leaf_of $cell]] ne ""} {
+      dict lappend gates [$leaf getName] $cell
+      dict set pins [$leaf getName] A
     }
   }
   set hoisted 0
   dict for {name cells} $gates {
     set gate [[ord::get_db_block] findInst $name]
-    set clock_pin [$gate findITerm CLK]
+    set clock_pin [$gate findITerm [dict get $pins $name]]
     for {set level 0} {$level < $max_levels} {incr level} {
       set arrivals [lmap cell $cells {clock_arrival_ps $cell}]
       if {[tcl::mathfunc::max {*}$arrivals] - $mean <= $target} break
@@ -223,7 +243,7 @@ proc hoist_late_gates {target max_levels} {
         break
       }
       incr hoisted
-      puts [format "closure: clock gate %s now on %s, its %d port registers %.1f to %+.1f ps about the mean" \
+      puts [format "closure: clock gate or leaf %s now on %s, its %d port registers %.1f to %+.1f ps about the mean" \
         $name [$above getName] [llength $cells] [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] \
         [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
     }
