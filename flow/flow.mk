@@ -24,7 +24,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place eco-place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place eco-place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff release-signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -139,10 +139,13 @@ eco-route-resume:
 # +0.6 ps, which the sign-off read as +0.1 and +0.6 ps
 SWAP_SETUP_TARGET ?= 10
 SWAP_HOLD_TARGET ?= 5
+# release 1.3 also takes port registers later than this after the mean (ps) earlier by faster clock
+# buffers; empty for release 1.2
+SWAP_PORT_TARGET ?=
 eco-swap:
 	EXTRACT_INPUT=5_5_eco_route.odb EXTRACT_OUTPUT=5_6_eco_route.spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_6_extract
-	SWAP_SETUP_TARGET=$(SWAP_SETUP_TARGET) SWAP_HOLD_TARGET=$(SWAP_HOLD_TARGET) \
+	SWAP_SETUP_TARGET=$(SWAP_SETUP_TARGET) SWAP_HOLD_TARGET=$(SWAP_HOLD_TARGET) SWAP_PORT_TARGET=$(SWAP_PORT_TARGET) \
 	SWAP_INPUT=5_5_eco_route.odb SWAP_OUTPUT=5_7_setup_swap.odb SWAP_SPEF=$(abspath $(RESULTS))/5_6_eco_route.spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/setup_swap.tcl RUN_LOG_NAME_STEM=5_7_setup_swap
 	cp $(RESULTS)/5_7_setup_swap.odb $(RESULTS)/5_route.odb
@@ -205,7 +208,10 @@ flow-clean:
 # recovered copy's sign-off follows, since two sign-off runs at once would share the memory
 # that each of them needs. Both record their figures in runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
-signoff: final
+signoff: release-signoff
+
+# the same for any variant: make lp-release-signoff builds and signs off release 1.3
+release-signoff: final
 	$(MAKE) views
 	$(MAKE) -j2 signoff-csid recover-build
 	$(MAKE) signoff-recovered-run
@@ -226,7 +232,7 @@ stage-%:
 # runs on the variant as lp-TARGET, for example make lp-place or make lp-signoff.
 LP_SRC = build/lp
 LP_JSON = $(LP_SRC)/design.json
-LP_ARGS = FLOW_VARIANT=lp ECO_FROM=base ECO_LATE_LEAF_HOIST=1 DESIGN_JSON=$(LP_JSON) SIGNOFF_CONFIG=signoff/csid_lp.toml \
+LP_ARGS = FLOW_VARIANT=lp ECO_FROM=base ECO_LATE_LEAF_HOIST=1 SWAP_PORT_TARGET=25 DESIGN_JSON=$(LP_JSON) SIGNOFF_CONFIG=signoff/csid_lp.toml \
 	RECOVER_VARIANT=lp_recovered RECOVER_CONFIG=signoff/csid_lp_recovered.toml SIGNOFF_NAME=csid_lp
 
 # the copies are rewritten only where their content changes, since ORFS remakes synthesis by date

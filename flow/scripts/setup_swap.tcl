@@ -238,6 +238,50 @@ foreach pin_name [slew_violators] {
 }
 puts "swap: [llength [slew_violators]] slew violations left"
 
+# late port registers (SWAP_PORT_TARGET, in ps after the register mean at SS; release 1.3 only)
+# The clock buffers that lead to a port register later than the target take faster twins, leaf first
+# and one level up at a time, while the register stays late and neither worst slack falls under what
+# it was or zero. The ECO's own port-skew reading on release 1.3's first route gave +19.9 ps at most,
+# and sign-off of the routed database read the formatter's in_ready 45.7 ps after the mean.
+if {[env_var_exists_and_non_empty SWAP_PORT_TARGET]} {
+  source $::env(FLOW_DIR)/scripts/closure.tcl
+  set ::closure_estimates 0
+  set port_target $::env(SWAP_PORT_TARGET)
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk slow]
+  foreach cell [dict keys [port_registers]] {
+    if {![string match *DF* [get_property [get_cells $cell] ref_name]]} continue
+    set arrival [clock_arrival_ps $cell]
+    if {$arrival eq {} || $arrival - $mean <= $port_target} continue
+    set before $arrival
+    set net [[[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK] getNet]
+    while {$arrival - $mean > $port_target && $net ne "NULL"} {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set faster [faster_twins $driver]
+      if {[llength $faster]} {
+        set original [$driver getMaster]
+        set hold_before [worst_slack -min -corner fast]
+        set setup_before [worst_slack -max -corner slow]
+        $driver swapMaster [lindex $faster 0]
+        if {[worst_slack -min -corner fast] < min($hold_before, 0) || [worst_slack -max -corner slow] < min($setup_before, 0)} {
+          $driver swapMaster $original
+          break
+        }
+        incr swapped
+        set arrival [clock_arrival_ps $cell]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    puts [format "swap: port register %s from %+.1f to %+.1f ps about the mean" $cell [expr {$before - $mean}] [expr {$arrival - $mean}]]
+  }
+}
+
 report_state end
 puts "swap: $swapped swaps"
 if {[worst_slack -max -corner slow] < 0} {
