@@ -7,6 +7,15 @@ instance is a flat ASAP7 hard block with eight fakeram_256x64 SRAMs, timed at
 handed off is the leakage-recovered one of run 016 (release 1.2), which the
 sign-off command passes (``SIGNOFF PASS csid_recovered``), as it passes
 ``csid``'s final database.
+Release 1.3 (run 018, flow variant ``lp``) is the same block with less
+power: it passes its own sign-off (``SIGNOFF PASS csid_lp_recovered``) at
+43.81 mW and 2,294.0 nJ on the workload at TT, against 67.15 mW and
+3,515.9 nJ for release 1.2, with the same pins, outline, bumps and port
+budgets. 17.57 mW of the saving are the SRAMs' clock-pin energy in the
+fakeram model, an estimate. Its IR drop is 1.37%, its Vt mix after recovery
+RVT 31.0% and SLVT 7.4% of 113,433 cells, and its standard cells leak
+209.1 uW at TT after recovery (240.4 before). Release 1.3 has not yet been
+built from a clean checkout (runs/018_power_eco.rst).
 The measured figures on this page come from run 016 unless another run is
 named. The ports, frames,
 registers and reset behaviour are specified in Interface of csid.

@@ -446,3 +446,10 @@ database, with any RTL or test change kept as a patch in
 ``eco/``, under its own sign-off configuration with the same limits. Timing
 closure goes on in the floorplan, the clock tree and the repair scripts,
 which do not change the function.
+
+Release 1.3's change, the power patch ``eco/lp_power.patch`` (the skid
+registers load only with a word, each macro behind a clock gate of its own),
+is made this way: ``flow/scripts/eco_power.tcl`` builds its logic in 16
+cells on release 1.2's placed database, and the resynthesized patched RTL
+serves the sign-off's equivalence checks. The patched RTL synthesized and
+placed afresh came out far slower (run 018).

@@ -1,5 +1,7 @@
 Release 1.3 power changes, applied by `make lp-rtl` (flow/flow.mk) to a copy of rtl/ in build/lp/rtl.
-The released RTL (release 1.2) stays as it is in rtl/.
+The released RTL (release 1.2) stays as it is in rtl/. The layout takes this logic by
+flow/scripts/eco_power.tcl on release 1.2's placed database; the patched copy is synthesized as the
+sign-off's reference netlist and simulated by the bench.
 
 csid_skid.sv: the main register loads only when a word arrives. The bench's workload drives random
 data on the idle report and model ports. On release 1.2 the model loader's skid register loaded that

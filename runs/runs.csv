@@ -70,3 +70,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 016_clean_checkout,swap,6.7,0.0,5.9,0,0,,7192b95
 016_csid,signoff,6.5,0.0,5.9,0,0,16200,7192b95
 016_recovered,signoff,6.5,0.0,6.7,0,0,16200,7192b95
+018_resynthesis,place,-385.8,-11646.5,-12.1,,,20666,a2a8d4e
+018_resynthesis,tree,-121.8,-14175.6,5.5,,,,a2a8d4e
+018_eco,cts,0.1,0.0,9.1,,,,81d03ed
+018_eco,grt,-3.2,-23.3,6.4,0,,21836,81d03ed
+018_eco,eco_routed,10.8,0.0,10.0,,,,c2071de
+018_eco,swap,10.1,0.0,5.7,0,0,,b0c7f63
+018_lp_recovered,signoff,10.2,0.0,7.9,0,0,16148,b0c7f63

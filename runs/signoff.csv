@@ -16,6 +16,23 @@ csid,setup_slack_ns,0.006522
 csid,synth_cells,103312
 csid,timed_endpoints,68739
 csid,wire_length_um,719505
+csid_lp_recovered,bench_array_columns,3
+csid_lp_recovered,bench_report_cycles,7412
+csid_lp_recovered,bench_reports_behind_answer,3
+csid_lp_recovered,cell_area_um2,16147.7
+csid_lp_recovered,core_area_um2,50346.5
+csid_lp_recovered,die_area_um2,52359.7
+csid_lp_recovered,excepted_endpoints,2066
+csid_lp_recovered,exceptions,10
+csid_lp_recovered,hold_slack_ns,0.007939
+csid_lp_recovered,max_delays_ns,0.889
+csid_lp_recovered,period_ns,0.889
+csid_lp_recovered,power_mw,43.8095
+csid_lp_recovered,report_cycles_x_columns,22236
+csid_lp_recovered,setup_slack_ns,0.010171
+csid_lp_recovered,synth_cells,102244
+csid_lp_recovered,timed_endpoints,67655
+csid_lp_recovered,wire_length_um,717360
 csid_recovered,bench_array_columns,3
 csid_recovered,bench_report_cycles,7412
 csid_recovered,bench_reports_behind_answer,3

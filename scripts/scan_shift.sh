@@ -32,9 +32,12 @@ done
 echo "write_verilog -noattr $out/cells.v" >> "$out/libs.txt"
 yosys -q -l "$out/cells.log" -s "$out/libs.txt"
 sed -i '/^module ICGx[0-9a-z]*_ASAP7_75t_/,/^endmodule/d' "$out/cells.v"
-sed -e 's/ICGx1_ASAP7_75t_L/ICGx1_ASAP7_75t_L/' tests/xcheck/icg_model.v > "$out/icg.v"
-for vt in SL R; do
-    sed -e "s/ICGx1_ASAP7_75t_L/ICGx1_ASAP7_75t_$vt/" tests/xcheck/icg_model.v >> "$out/icg.v"
+: > "$out/icg.v"
+# the synthesized gates (x1) and release 1.3's macro clock gates (x8DC), in every flavour
+for size in x1 x8DC; do
+    for vt in L SL R; do
+        sed -e "s/ICGx1_ASAP7_75t_L/ICG${size}_ASAP7_75t_$vt/" tests/xcheck/icg_model.v >> "$out/icg.v"
+    done
 done
 sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
     -e '/^ *specify/,/^ *endspecify/d' \
