@@ -24,7 +24,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place eco-place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff release-signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place eco-place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff signoff-1.2 release-signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -207,10 +207,14 @@ flow-clean:
 # project's own checks on the final database, with the leakage recovery built beside them; the
 # recovered copy's sign-off follows, since two sign-off runs at once would share the memory
 # that each of them needs. Both record their figures in runs/signoff.csv.
+# make signoff builds and signs off release 1.3 (variant lp, an ECO on release 1.2's placement);
+# make signoff-1.2 does the same for release 1.2 alone.
 SIGNOFF_RECORD ?= --record
-signoff: release-signoff
+signoff: lp-release-signoff
 
-# the same for any variant: make lp-release-signoff builds and signs off release 1.3
+signoff-1.2: release-signoff
+
+# the same for any variant
 release-signoff: final
 	$(MAKE) views
 	$(MAKE) -j2 signoff-csid recover-build
