@@ -162,11 +162,17 @@ gds: final
 
 # hand-off views: GDS, netlist, SPEF and SDC come from the final stage; LEF and Liberty
 # are written here, one corner a session, since with both corners loaded the fast view
-# takes the slow clock-to-output
-# takes the abstract's obstructions to the L, and writes each mode's SDC
+# takes the slow clock-to-output. The Liberty views are timed from a copy of the final SDC
+# without set_driving_cell (6_views.*), since the timing model counts the clock port's
+# driving cell into every arc; lef_outline.py then cuts the abstract's obstructions to
+# the L, and each mode's SDC is written
 views:
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	! grep -q 'set_driving_cell' $(RESULTS)/6_views.sdc
+	ln -sf 6_final.odb $(RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(RESULTS)/6_views.spef
+	$(ORFS) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+	$(ORFS) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
 	$(PYTHON) scripts/lef_outline.py $(RESULTS)/csid.lef $(RESULTS)/6_final.def
 	SDC_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=6_3_mode_sdc_func
 	SDC_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=6_3_mode_sdc_shift
