@@ -24,7 +24,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place eco-place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff signoff-1.2 release-signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean
+.PHONY: synth floorplan place eco-place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff signoff-1.2 release-signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean port-skew-report
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -150,6 +150,12 @@ eco-swap:
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/setup_swap.tcl RUN_LOG_NAME_STEM=5_7_setup_swap
 	cp $(RESULTS)/5_7_setup_swap.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+
+# port-register clock arrivals about the mean at SS and FF on the final database (a report; the
+# sign-off command's clocks check judges them)
+port-skew-report:
+	PORT_SKEW_INPUT=6_final.odb PORT_SKEW_SPEF=$(abspath $(RESULTS))/6_final.spef \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_port_skew.tcl RUN_LOG_NAME_STEM=6_4_port_skew
 
 final: route
 	$(MAKE) finish
