@@ -34,15 +34,23 @@ model-check:
 # the checks on the cores that are left.
 CI_CORES ?= $(shell n=$$(nproc); echo $$(( n > 10 ? n - 8 : 2 )))
 
-# The sign-off command's function group starts at once, since its mutant analysis takes most of the
-# branch; the model's checks, the unit benches and the four-state reset simulation run beside it.
+# CI checks release 1.3, which make signoff builds: the function group and the four-state reset
+# simulation take its RTL, the released RTL with eco/lp_power.patch applied (make lp-rtl, made once
+# before the branches start), and the four-state reset simulation takes release 1.2's RTL too. The
+# unit benches test the released RTL's units; the flow through global placement is release 1.2's,
+# which release 1.3's ECO starts from. The sign-off command's function group starts at once, since
+# its mutant analysis takes most of the branch; the model's checks, the unit benches and the
+# four-state reset simulations run beside it.
+CI_CONFIG ?= signoff/csid_lp.toml
 ci:
+	$(MAKE) lp-rtl
 	$(MAKE) -j3 ci-function ci-tests ci-layout
 
 ci-tests: model-check unit xcheck
+	$(MAKE) xcheck DESIGN_JSON=$(LP_JSON)
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES)
+	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES)
 
 # CI takes the flow through global placement, where the scan chains are stitched. The early sign-off
 # run reads that database; the floorplan check needs legal rows, so it reads the same placement
