@@ -219,6 +219,20 @@ can see any of them under the specified clocks:
   register, and its proof on the eight copies was undecided within the time
   allowed.
 
+On release 1.3's RTL (``eco/lp_power.patch`` applied) the draw is the same,
+and in run 018's sign-off of ``csid_lp_recovered`` the command set the third
+one aside, since all it changes is what the operand registers hold while
+their column is idle; the first two survive there too.
+
+The testbench is locked, so a better test can only be another entry of the
+``bench`` list in ``design.json``. Twenty such runs were tried by hand with
+each of the three mutants switched on, on the mutant build of the sign-off
+command's check of commit 81d03ed (whose RTL and testbench are those of
+this commit): ``reset_ring``, ``reset_both``, ``reset_core`` and ``ring``,
+each with seeds 1, 2, 3, 7 and 11. All sixty runs passed, since the bench's
+reset sweeps do not depend on the seed, so no entry was added and the three
+stay listed as survivors.
+
 The scale table's last entries and the writer's scale fetch for short tiles
 were first reached by no case. The mixed case's model was extended for them.
 
