@@ -4,21 +4,18 @@ Integration notes
 The baseband holds four instances of ``csid``, one for each carrier. Each
 instance is a flat ASAP7 hard block with eight fakeram_256x64 SRAMs, timed at
 889 ps at SS (0.63 V, 100 C) with hold also checked at FF. The database to be
-handed off is the leakage-recovered one of run 016 (release 1.2), which the
-sign-off command passes (``SIGNOFF PASS csid_recovered``), as it passes
-``csid``'s final database.
-Release 1.3 (run 018, flow variant ``lp``) is the same block with less
-power: it passes its own sign-off (``SIGNOFF PASS csid_lp_recovered``) at
-43.81 mW and 2,294.0 nJ on the workload at TT, against 67.15 mW and
-3,515.9 nJ for release 1.2, with the same pins, outline, bumps and port
+handed off is release 1.3, the leakage-recovered database of flow variant
+``lp``, which ``make signoff`` built from a clean checkout in run 019 and the
+sign-off command passes (``SIGNOFF PASS csid_lp_recovered``), as it passes
+that variant's final database (``SIGNOFF PASS csid_lp``). It draws
+43.81 mW and 2,294.0 nJ on the workload at TT, against 67.15 mW
+and 3,515.9 nJ for release 1.2, with the same pins, outline, bumps and port
 budgets. 17.57 mW of the saving are the SRAMs' clock-pin energy in the
-fakeram model, an estimate. Its IR drop is 1.37%, its Vt mix after recovery
-RVT 31.0% and SLVT 7.4% of 113,433 cells, and its standard cells leak
-209.1 uW at TT after recovery (240.4 before). Release 1.3 has not yet been
-built from a clean checkout (runs/018_power_eco.rst).
-The measured figures on this page come from run 016 unless another run is
-named. The ports, frames,
-registers and reset behaviour are specified in Interface of csid.
+fakeram model, an estimate (runs/018_power_eco.rst). Release 1.2, the
+recovered database of run 016, stays buildable with ``make signoff-1.2``.
+The measured figures on this page come from run 019 unless another run is
+named. The ports, frames, registers and reset behaviour are specified in
+Interface of csid.
 
 Outline and pins
 ----------------
@@ -47,7 +44,7 @@ Signal pins are fixed on the die edge, on M4 along the west edge and the west
 side of the notch, and on M5 along the south edge and the south side of the
 notch. The north and east edges carry no pins. The floorplan script computes
 the positions from the outline, and the leakage recovery keeps them. The
-table gives the pin centres of run 012, which runs 013 to 016 keep, in um from the
+table gives the pin centres of run 012, which runs 013 to 019 keep, in um from the
 lower left corner.
 
 ===================== ===== ================================================ =====================
@@ -227,43 +224,45 @@ checks this against its frozen table. The specification requires at least
 
 ``make leakage-report`` gives the Vt mix, the leakage at TT by flavour and by
 unit, and the total power at TT and SS, before and after recovery, from the
-workload activity of the bench (``test=workload``). It writes
-``build/flow/reports/asap7/csid/recovered/leakage/leakage.rst``. On run 016
-the recovery took 34,376 of 114,263 cells to RVT, and the standard cells'
-leakage at TT fell from 237.3 to 206.3 uW. The SRAMs' leakage comes from
-their typical view alone and is an estimate.
+workload activity of the bench (``test=workload``). For release 1.3 it
+writes ``build/flow/reports/asap7/csid/lp_recovered/leakage/leakage.rst``.
+On run 019 the recovery took 34,176 of 113,433 cells to RVT, and the
+standard cells' leakage at TT fell from 240.4 to 209.1 uW, as in run 018.
+The SRAMs' leakage comes from their typical view alone and is an estimate.
 
 ================= ======= ======= ======= ======= ======== ========
 Flavor            Cells   Share   Cells   Share   TT uW    TT uW
                   before  before  after   after   before   after
 ================= ======= ======= ======= ======= ======== ========
-SLVT              8,605   7.5%    8,036   7.0%    94.7     89.4
-LVT               104,612 91.6%   70,805  62.0%   142.6    113.8
-RVT               1,046   0.9%    35,422  31.0%   0.0      3.1
+SLVT              8,978   7.9%    8,404   7.4%    97.7     92.4
+LVT               103,466 91.2%   69,864  61.6%   142.6    113.5
+RVT               989     0.9%    35,165  31.0%   0.0      3.1
 SRAM (8)                                          1,031.2  1,031.2
-total             114,263         114,263         1,268.5  1,237.5
+total             113,433         113,433         1,271.6  1,240.3
 ================= ======= ======= ======= ======= ======== ========
 
 ==================== ====== ========== ========= ======== ========
 Unit                 Cells  RVT before RVT after TT uW    TT uW
                                                  before   after
 ==================== ====== ========== ========= ======== ========
-u_engine.u_requant   27,673 0.4%       11.0%     66.9     64.0
-u_config             26,201 0.3%       49.4%     39.6     30.3
-u_engine.u_array     20,152 0.5%       32.4%     35.4     28.7
-u_engine.u_softmax   13,498 0.5%       23.1%     35.4     32.2
-clock tree           3,836  0.8%       0.8%      25.9     25.9
-u_formatter          5,098  0.8%       47.2%     8.0      6.0
-u_engine.u_writer    2,143  0.3%       47.4%     3.6      2.6
-u_engine.u_router    2,879  0.5%       11.1%     3.0      2.8
-u_ring               1,512  1.1%       67.4%     2.7      1.5
-u_engine.u_sequencer 1,403  2.1%       56.7%     2.6      1.5
-u_report_in          1,315  5.6%       44.5%     2.1      1.6
-SRAM banks, others   8,553                       1,043.4  1,040.6
+u_engine.u_requant   27,628 0.3%       10.7%     69.8     66.9
+u_config             26,529 0.5%       50.1%     40.8     30.7
+u_engine.u_array     20,245 0.6%       30.8%     37.0     30.6
+u_engine.u_softmax   13,427 0.5%       23.1%     33.9     30.8
+clock tree           3,863  1.3%       1.3%      26.5     26.5
+u_formatter          4,691  1.3%       49.3%     7.5      5.6
+u_engine.u_writer    2,217  1.2%       43.3%     3.6      2.6
+u_engine.u_router    2,870  0.5%       12.5%     3.0      2.8
+u_ring               1,481  0.8%       66.2%     2.7      1.5
+u_engine.u_sequencer 1,346  1.6%       56.9%     2.5      1.4
+u_report_in          1,165  3.3%       64.3%     2.0      1.3
+SRAM banks, others   7,971                       1,042.6  1,039.8
 ==================== ====== ========== ========= ======== ========
 
-Total power from the same activity was 54.52 mW before and 54.26 mW after at
-TT, and 50.87 and 50.35 mW at SS.
+Total power from the same activity, the SRAMs by their Liberty view alone
+and without the specification's 1.6 mW a macro, was 31.18 mW before and
+30.94 mW after at TT, and 28.69 and 28.15 mW at SS. Release 1.2's tables
+are in ``runs/016_clean_checkout_pass.rst``.
 
 Scan test
 ---------
@@ -278,12 +277,13 @@ the shift path and opens the clock gates. The block has no memory test
 logic.
 
 The stitching writes the chain list
-``build/flow/results/asap7/csid/base/scan_chains.txt``, one line for each
+``build/flow/results/asap7/csid/base/scan_chains.txt``, which release 1.3's
+ECO copies to ``lp/``, one line for each
 flop with its chain, its position (0 next to ``scan_in``) and its instance
 name. The lengths follow the placement and must be read from the list of the
 build that is handed off. The recovery keeps the logic, and the list of the
 base build holds for the recovered database. The chains of run 016, whose
-lengths are those of runs 012 to 015, are:
+lengths are those of runs 012 to 015 and which release 1.3 keeps, are:
 
 ===== ========== ====== ===========================
 Chain Clock      Flops  ``scan_out`` to ``scan_in``
@@ -335,22 +335,31 @@ Views and rebuilding
 --------------------
 
 No view is committed. Each is built from a clean checkout with the installed
-tools, into ``build/flow/results/asap7/csid/base/`` for ``csid`` and into
-``build/flow/results/asap7/csid/recovered/`` for the recovered database.
+tools. Release 1.3's views are written into
+``build/flow/results/asap7/csid/lp/`` for its final database and into
+``build/flow/results/asap7/csid/lp_recovered/`` for the recovered one, the
+database to hand off; release 1.2's into ``base/`` and ``recovered/`` by the
+same targets without the ``lp-`` prefix.
 
-================= ===================== ====================== ======================
-View              File                  Target, csid           Target, recovered
-================= ===================== ====================== ======================
-GDS               ``6_final.gds``       ``make final``         ``make recover``
-netlist           ``6_final.v``         ``make final``         ``make recover``
-SPEF              ``6_final.spef``      ``make final``         ``make recover``
-SDC, functional   ``csid_func.sdc``     ``make views``         ``make recover-views``
-SDC, shift        ``csid_shift.sdc``    ``make views``         ``make recover-views``
-LEF               ``csid.lef``          ``make views``         ``make recover-views``
-Liberty, SS       ``csid_slow.lib``     ``make views``         ``make recover-views``
-Liberty, FF       ``csid_fast.lib``     ``make views``         ``make recover-views``
-scan chain list   ``scan_chains.txt``   ``make place``         list of the base build
-================= ===================== ====================== ======================
+================= ===================== ====================== ==========================
+View              File                  Target, ``lp``         Target, ``lp_recovered``
+================= ===================== ====================== ==========================
+GDS               ``6_final.gds``       ``make lp-final``      ``make lp-recover``
+netlist           ``6_final.v``         ``make lp-final``      ``make lp-recover``
+SPEF              ``6_final.spef``      ``make lp-final``      ``make lp-recover``
+SDC, functional   ``csid_func.sdc``     ``make lp-views``      ``make lp-recover-views``
+SDC, shift        ``csid_shift.sdc``    ``make lp-views``      ``make lp-recover-views``
+LEF               ``csid.lef``          ``make lp-views``      ``make lp-recover-views``
+Liberty, SS       ``csid_slow.lib``     ``make lp-views``      ``make lp-recover-views``
+Liberty, FF       ``csid_fast.lib``     ``make lp-views``      ``make lp-recover-views``
+scan chain list   ``scan_chains.txt``   ``make lp-place``      list of the ``lp`` build
+================= ===================== ====================== ==========================
+
+Release 1.3's ``lp-final`` places release 1.2's netlist (``make place`` of
+the base variant), synthesizes the patched RTL as the sign-off's reference
+netlist, and takes the base placement through the ECO of
+``flow/scripts/eco_power.tcl`` before the tree; its scan chain list is a
+copy of the base placement's.
 
 ``make final`` runs synthesis with the scan swap, the floorplan, placement
 with the scan stitching, the clock tree and its closure stage, global and
@@ -358,7 +367,13 @@ detailed routing with fill, the timing ECO on the routed database, and the
 finishing stage with GDS. ``make views`` reads the final database and must
 follow ``make final``. It writes the LEF and one Liberty model for each
 corner, one corner a session, and lists the seven files. The Liberty models
-are at SS (0.63 V, 100 C) and FF (0.77 V, 0 C). ASAP7 has one set of RC
+are at SS (0.63 V, 100 C) and FF (0.77 V, 0 C). They are timed from a copy
+of the final SDC without its ``set_driving_cell`` lines, since the timing
+model counts a clock port's driving cell into every arc: on run 018's
+recovered database that took the ring port's ``ring_out_valid``
+clock-to-output from 333.0 to 313.8 ps at SS and from 186.1 to 179.0 ps at
+FF. The chip's own drivers of ``clk`` and ``ring_clk`` then add their delay
+at the top. ASAP7 has one set of RC
 rules, and one SPEF serves both corners. ``make recover`` swaps cells on a
 copy of the final database and runs the finishing stage on the copy, and
 ``make recover-views`` then writes its LEF and Liberty models.
@@ -373,18 +388,21 @@ referred to the clock pin of the register nearest the mean. The flow's own
 ``6_final.sdc`` leaves ``scan_en`` and ``test_mode`` free and is not a
 hand-off view.
 
-``make signoff`` builds the whole level from a clean checkout through
-``make final`` and ``make views`` and runs ``signoff run signoff/csid.toml
---record``. It then runs the checks of the project, each with its test that
-a bad input is caught: the scan shift on the final database, the four-state
-reset simulation, the floorplan check and the Vt mix of the final database.
-Beside that sign-off run it builds the recovered copy (``make recover`` and
-``make recover-views``). The recovered copy's sign-off
-(``signoff/csid_recovered.toml``), its RVT floor and ``make leakage-report``
-follow once ``csid``'s sign-off has passed, since the leakage report takes
-that run's workload activity and two sign-off runs at once would share the
-memory that each needs. ``make signoff-recovered`` runs the recovered part
-alone.
+``make signoff`` builds release 1.3's whole level from a clean checkout
+(``make lp-release-signoff``): ``make lp-final`` and ``make lp-views``, then
+``signoff run signoff/csid_lp.toml --record``. It then runs the checks of the
+project, each with its test that a bad input is caught: the scan shift on the
+final database, the four-state reset simulation of the patched RTL, the
+floorplan check and the Vt mix of the final database. Beside that sign-off
+run it builds the recovered copy (``lp_recovered``, by ``make recover`` and
+``make recover-views`` on the variant). The recovered copy's sign-off
+(``signoff/csid_lp_recovered.toml``, which holds the power goals of release
+1.3), its RVT floor and ``make leakage-report`` follow once ``csid_lp``'s
+sign-off has passed, since the leakage report takes that run's workload
+activity and two sign-off runs at once would share the memory that each
+needs. ``make lp-signoff-recovered`` runs the recovered part alone, and
+``make signoff-1.2`` does all of this for release 1.2 (``csid`` and
+``csid_recovered``).
 
 Run 015 ran ``make signoff`` once from a clean checkout of commit 4179184
 and ended at ``SIGNOFF FAIL csid``: one hold miss of 5.1 ps at FF at a scan
@@ -395,43 +413,52 @@ ran ``make signoff`` again from a clean checkout of commit 7192b95. It
 reached ``csid``'s verdict in 3 hours 29 minutes, with both detailed routes
 on 12 threads (23 and 89 minutes, peak 39.4 GB), and ended after 4 hours
 13 minutes with ``SIGNOFF PASS`` for both databases and every check of the
-project passing (``runs/016_clean_checkout_pass.rst``).
+project passing (``runs/016_clean_checkout_pass.rst``). Run 019 ran ``make
+signoff``, by then release 1.3's, from a clean checkout of commit 76caf5a.
+It reached ``csid_lp``'s verdict in 3 hours 47 minutes, with both detailed
+routes on 12 threads (25 and 88 minutes, peak 38.8 GB), and ended after 4
+hours 27 minutes with ``SIGNOFF PASS`` for ``csid_lp`` and
+``csid_lp_recovered`` and every check of the project passing
+(``runs/019_clean_checkout_1_3.rst``).
 
 Measured results
 ----------------
 
 The SRAM Liberty view is typical only, and the timing of the SRAM paths and
 the power are estimates. The IR drop takes each SRAM at 1.6 mW, as the
-specification sets. The figures are from the sign-off runs of run 016
-(``signoff run signoff/csid.toml`` and ``signoff run
-signoff/csid_recovered.toml`` within ``make signoff``, both ``SIGNOFF
-PASS``).
+specification sets. The figures are from the sign-off runs of run 019
+(``signoff run signoff/csid_lp.toml`` and ``signoff run
+signoff/csid_lp_recovered.toml`` within ``make signoff``, both ``SIGNOFF
+PASS``); release 1.2's are in ``runs/016_clean_checkout_pass.rst``.
 
 =================================== ========================= ================ ================
-Figure                              Limit                     ``csid``         Recovered
+Figure                              Limit                     ``csid_lp``      Release 1.3,
+                                                                               recovered
 =================================== ========================= ================ ================
-setup slack, routed, SS, func       0 or more                 +6.5 ps          +6.5 ps
-setup slack, routed, SS, shift      0 or more                 +241.7 ps        +229.3 ps
-hold slack, routed, FF              0 or more                 +5.9 ps          +6.7 ps
-hold slack, routed, SS              0 or more                 +16.1 ps         +19.5 ps
-port register skew, SS / FF         44.45 ps                  23.8 / 24.6 ps   23.8 / 24.6 ps
-mean ``clk`` arrival at the                                   453.0 ps         453.0 ps
+setup slack, routed, SS, func       0 or more                 +10.1 ps         +10.2 ps
+setup slack, routed, SS, shift      0 or more                 +278.5 ps        +246.7 ps
+hold slack, routed, FF              0 or more                 +5.7 ps          +7.9 ps
+hold slack, routed, SS              0 or more                 +17.0 ps         +17.1 ps
+port register skew, SS / FF         44.45 ps                  24.0 / 26.3 ps   24.0 / 26.3 ps
+mean ``clk`` arrival at the                                   416.5 ps         416.5 ps
 registers, SS
-clock-pin slew, TT                  60 ps                     41.1 ps          41.1 ps
-register skew, SS                                             149.9 ps         149.9 ps
+clock-pin slew, TT                  60 ps                     43.1 ps          43.1 ps
 router violations                   none                      0                0
 DRC                                 no rule beyond a stock    none             none
                                     block (111 of 551
                                     windows)
 LVS                                 clean                     clean            clean
-static IR drop, VSS                 2%                        1.59%            1.58%
-static IR drop, VDD                 2%                        0.96%            0.96%
-power at TT, sustained workload                               67.4 mW          67.1 mW
-leakage at TT, standard cells                                 237.3 uW         206.3 uW
-cells, without taps, fill and                                 114,263          114,263
+static IR drop, VSS / VDD           2%                        1.38% / 1.24%    1.37% / 1.24%
+power at TT, workload               10% under release 1.2's   44.05 mW         43.81 mW
+                                    67.15 mW (60.431)
+workload energy at TT               10% under release 1.2's   2,306.6 nJ       2,294.0 nJ
+                                    3,515.9 nJ (3,164.349)
+leakage at TT, standard cells                                 240.4 uW         209.1 uW
+cells, without taps, fill and                                 113,433          113,433
 decap
-SLVT share                          35% at most               7.5%             7.0%
+SLVT share                          35% at most               7.9%             7.4%
 RVT share                           30% at least after        0.9%             31.0%
                                     recovery
-scan shift simulation               passes                    2,288 bits       same chains
+scan shift simulation               passes                    2,288 bits       2,288 bits (by
+                                                                               hand)
 =================================== ========================= ================ ================

@@ -77,3 +77,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 018_eco,eco_routed,10.8,0.0,10.0,,,,c2071de
 018_eco,swap,10.1,0.0,5.7,0,0,,b0c7f63
 018_lp_recovered,signoff,10.2,0.0,7.9,0,0,16148,b0c7f63
+019_clean_checkout,cts,0.1,0.0,9.1,,,,76caf5a
+019_clean_checkout,grt,-3.2,-23.3,6.4,0,,21836,76caf5a
+019_clean_checkout,eco_routed,10.8,0.0,10.0,,,,76caf5a
+019_clean_checkout,swap,10.1,0.0,5.7,0,0,,76caf5a
+019_csid_lp,signoff,10.1,0.0,5.7,0,0,16148,76caf5a
+019_lp_recovered,signoff,10.2,0.0,7.9,0,0,16148,76caf5a
