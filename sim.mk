@@ -34,20 +34,28 @@ model-check:
 # the checks on the cores that are left.
 CI_CORES ?= $(shell n=$$(nproc); echo $$(( n > 10 ? n - 8 : 2 )))
 
-# CI checks release 1.3, which make signoff builds: the function group and the four-state reset
-# simulation take its RTL, the released RTL with eco/lp_power.patch applied (make lp-rtl, made once
-# before the branches start), and the four-state reset simulation takes release 1.2's RTL too. The
-# unit benches test the released RTL's units; the flow through global placement is release 1.2's,
-# which release 1.3's ECO starts from. The sign-off command's function group starts at once, since
-# its mutant analysis takes most of the branch; the model's checks, the unit benches and the
-# four-state reset simulations run beside it.
-CI_CONFIG ?= signoff/csid_lp.toml
+# CI checks release 2.0, the 1.25 GHz grade: release 1.3's RTL (the released RTL with eco/lp_power.patch)
+# with grade/speed_1250.patch applied, made once by make grade-rtl before the branches start. The
+# function group and the four-state reset simulation take that RTL, and the four-state reset
+# simulation takes release 1.2's and release 1.3's RTL too. The unit benches test the released RTL's
+# units and the units that release 2.0 changes. The flow through global placement, the early sign-off
+# run and the floorplan check are release 2.0's at 800 ps. The sign-off command's function group
+# starts at once, since its mutant analysis takes most of the branch; the model's checks, the unit
+# benches and the four-state reset simulations run beside it.
+CI_CONFIG ?= signoff/csid_1250.toml
 ci:
-	$(MAKE) lp-rtl
+	$(MAKE) grade-rtl
 	$(MAKE) -j3 ci-function ci-tests ci-layout
 
 ci-tests: model-check unit xcheck
 	$(MAKE) xcheck DESIGN_JSON=$(LP_JSON)
+	$(MAKE) xcheck DESIGN_JSON=$(GRADE_JSON)
+	$(MAKE) grade-unit
+
+# the array and engine benches on release 2.0's RTL
+grade-unit:
+	$(MAKE) -C tests/unit r1 r2 R1_RTL=../../$(GRADE_SRC)/rtl R1_BUILD=../../build/1250_unit/r1 R1_SOFTMAX_STAGE=6 \
+		R2_RTL=../../$(GRADE_SRC)/rtl R2_BUILD=../../build/1250_unit/r2
 
 ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES)
@@ -56,8 +64,8 @@ ci-function:
 # run reads that database; the floorplan check needs legal rows, so it reads the same placement
 # legalized without the flow's repair, beside the early run.
 ci-layout:
-	$(MAKE) place-gp
-	$(MAKE) -j2 ci-early ci-floorplan
+	$(MAKE) 1250-place-gp
+	$(MAKE) -j2 1250-ci-early 1250-ci-floorplan
 
 ci-early:
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb

@@ -16,7 +16,7 @@ both valid and ready are high. Data and last are only meaningful with valid.
 ============== ===== ===== ========== ==================================================
 Port           Dir   Width Clock      Function
 ============== ===== ===== ========== ==================================================
-clk            in    1                core clock, 889 ps
+clk            in    1                core clock, 889 ps (1.125 GHz grade) or 800 ps (1.25 GHz grade)
 rst_n          in    1     async      core reset, active low
 rpt_valid      in    1     clk        report beat valid
 rpt_data       in    64    clk        report beat

@@ -8,7 +8,9 @@ export VERILOG_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_DIR)/sdc/csid_func.sdc
 export FLOW_SDC = $(SDC_FILE)
-export ABC_CLOCK_PERIOD_IN_PS = 889
+# core period in ps: 889 for the 1.125 GHz grade, 800 for the 1.25 GHz grade (the SDC reads it too)
+export CORE_PERIOD ?= 889
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD)
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef

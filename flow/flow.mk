@@ -142,10 +142,13 @@ SWAP_HOLD_TARGET ?= 5
 # release 1.3 also takes port registers later than this after the mean (ps) earlier by faster clock
 # buffers; empty for release 1.2
 SWAP_PORT_TARGET ?=
+# "slow fast" reads the port registers at FF as well (release 2.0); empty reads SS alone
+SWAP_PORT_CORNERS ?=
 eco-swap:
 	EXTRACT_INPUT=5_5_eco_route.odb EXTRACT_OUTPUT=5_6_eco_route.spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_6_extract
 	SWAP_SETUP_TARGET=$(SWAP_SETUP_TARGET) SWAP_HOLD_TARGET=$(SWAP_HOLD_TARGET) SWAP_PORT_TARGET=$(SWAP_PORT_TARGET) \
+	SWAP_PORT_CORNERS="$(SWAP_PORT_CORNERS)" \
 	SWAP_INPUT=5_5_eco_route.odb SWAP_OUTPUT=5_7_setup_swap.odb SWAP_SPEF=$(abspath $(RESULTS))/5_6_eco_route.spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/setup_swap.tcl RUN_LOG_NAME_STEM=5_7_setup_swap
 	cp $(RESULTS)/5_7_setup_swap.odb $(RESULTS)/5_route.odb
@@ -263,3 +266,30 @@ lp-rtl:
 
 lp-%: lp-rtl
 	$(MAKE) $* $(LP_ARGS)
+
+# Release 2.0, the 1.25 GHz grade: release 1.3's RTL with grade/speed_1250.patch applied to a copy in
+# build/1250/rtl, synthesized afresh at a core period of 800 ps as flow variant 1250 and recovered as
+# 1250_recovered, in the 1.125 GHz grade's outline, pins and grid. Any target of this file runs on it
+# as 1250-TARGET, for example make 1250-place. Each PE is mapped on its own, and the resizer's buffers
+# that land outside the rows are pulled back before legalization (runs/020_placement_swing.rst).
+GRADE_SRC = build/1250
+GRADE_JSON = $(GRADE_SRC)/design.json
+GRADE_PATCH = grade/speed_1250.patch
+GRADE_ARGS = FLOW_VARIANT=1250 CORE_PERIOD=800 DESIGN_JSON=$(GRADE_JSON) SYNTH_KEEP_UNITS='*csid_pe?csid*' \
+	PRE_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl POST_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl \
+	ECO_LATE_LEAF_HOIST=1 SWAP_PORT_TARGET=25 SWAP_PORT_CORNERS="slow fast" \
+	SIGNOFF_CONFIG=signoff/csid_1250.toml RECOVER_VARIANT=1250_recovered RECOVER_CONFIG=signoff/csid_1250_recovered.toml \
+	SIGNOFF_NAME=csid_1250
+
+# the copies are rewritten only where their content changes, since ORFS remakes synthesis by date
+grade-rtl: lp-rtl
+	rm -rf $(GRADE_SRC)/patched
+	mkdir -p $(GRADE_SRC)/patched $(GRADE_SRC)/rtl
+	cp -r $(LP_SRC)/rtl $(GRADE_SRC)/patched/rtl
+	if [ -s $(GRADE_PATCH) ]; then patch -p1 -s -d $(GRADE_SRC)/patched < $(GRADE_PATCH); fi
+	rsync -rc --delete $(GRADE_SRC)/patched/rtl/ $(GRADE_SRC)/rtl/
+	$(PYTHON) scripts/variant_json.py design.json $(GRADE_SRC) > $(GRADE_JSON).new
+	if cmp -s $(GRADE_JSON).new $(GRADE_JSON); then rm $(GRADE_JSON).new; else mv $(GRADE_JSON).new $(GRADE_JSON); fi
+
+1250-%: grade-rtl
+	$(MAKE) $* $(GRADE_ARGS)

@@ -62,6 +62,10 @@ recover-build:
 	$(MAKE) recover
 	$(MAKE) recover-views
 
+# The scan shift and the Vt mix run on the delivered database too. The floorplan check reads the
+# placed database, whose chains have no hold buffers yet; the recovery's frozen table holds the
+# outline, pins and placement to it.
 signoff-recovered-run:
 	signoff run $(RECOVER_CONFIG) $(SIGNOFF_RECORD)
+	$(MAKE) scan-shift PLACED_ODB=$(RECOVER_RESULTS)/6_final.odb
 	$(MAKE) recover-vt-mix recover-vt-mix-fails leakage-report

@@ -1,4 +1,4 @@
-include = ["signoff/csid.limits.toml", "signoff/csid_bumps.toml", "signoff/csid_common.toml"]
+include = ["signoff/csid.limits.toml", "signoff/csid_bumps.toml", "signoff/csid_common.toml", "signoff/csid_modes.toml"]
 design = "design.json"
 # about 115,000 cells after the tree and repair, flat
 patience = 4

@@ -1,17 +1,9 @@
 # The parts of the sign-off configuration that every database of this design shares: its macro,
-# its modes with their constraints, its crossings, its inserted ports and its retimed registers.
-# Included by csid.toml, csid_recovered.toml, csid_lp.toml and csid_lp_recovered.toml.
+# its crossings, its inserted ports and its retimed registers. The modes follow the speed grade
+# (csid_modes.toml, csid_1250_modes.toml).
 
 [[macro]]
 name = "fakeram_256x64"
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/csid_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/csid_shift.sdc"]
 
 # test_mode bypasses the reset synchronizers, so in shift the resets reach the registers as plain inputs
 [[crossing]]

@@ -1,4 +1,4 @@
-include = ["signoff/csid.limits.toml", "signoff/csid_bumps.toml", "signoff/csid_common.toml"]
+include = ["signoff/csid.limits.toml", "signoff/csid_bumps.toml", "signoff/csid_common.toml", "signoff/csid_modes.toml"]
 design = "design.json"
 # csid's final database with cells swapped to RVT in place, flat
 patience = 4

@@ -8,3 +8,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_DIR)/scripts/report_clock.tcl
+
+# endpoint classes, failing and within 5% of the period
+source $::env(FLOW_DIR)/scripts/endpoint_classes.tcl
+report_endpoint_classes cts [expr {0.05 * [get_property [get_clocks clk] period]}]
+

@@ -31,3 +31,8 @@ foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 5
 dict for {unit count} $counts {
   puts "placed: $unit, $count failing endpoints, worst [dict get $worst $unit]"
 }
+
+# endpoint classes, failing and within 5% of the period
+source $::env(FLOW_DIR)/scripts/endpoint_classes.tcl
+report_endpoint_classes placed [expr {0.05 * [get_property [get_clocks clk] period]}]
+

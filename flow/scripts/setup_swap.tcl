@@ -238,24 +238,58 @@ foreach pin_name [slew_violators] {
 }
 puts "swap: [llength [slew_violators]] slew violations left"
 
-# late port registers (SWAP_PORT_TARGET, in ps after the register mean at SS; release 1.3 only)
+# late port registers (SWAP_PORT_TARGET, in ps after the register mean)
 # The clock buffers that lead to a port register later than the target take faster twins, leaf first
 # and one level up at a time, while the register stays late and neither worst slack falls under what
 # it was or zero. The ECO's own port-skew reading on release 1.3's first route gave +19.9 ps at most,
 # and sign-off of the routed database read the formatter's in_ready 45.7 ps after the mean.
+# SWAP_PORT_CORNERS is "slow" (the default) or "slow fast". Each corner has its own mean, and on release
+# 1.3's recovered database in_ready came 23.5 ps after it at SS but 26.3 ps at FF.
+proc port_lateness {cell means} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $cell/CLK] vertices] 0] rise 1]
+  set late [dict create]
+  dict for {corner mean} $means {
+    if {![dict exists $arrival clk $corner]} {
+      return {}
+    }
+    dict set late $corner [expr {[dict get $arrival clk $corner] * 1e12 - $mean}]
+  }
+  return $late
+}
+
 if {[env_var_exists_and_non_empty SWAP_PORT_TARGET]} {
   source $::env(FLOW_DIR)/scripts/closure.tcl
   set ::closure_estimates 0
   set port_target $::env(SWAP_PORT_TARGET)
+  set port_corners slow
+  if {[env_var_exists_and_non_empty SWAP_PORT_CORNERS]} {
+    set port_corners [join $::env(SWAP_PORT_CORNERS)]
+  }
+  if {$port_corners ni {slow {slow fast}}} {
+    error "swap: SWAP_PORT_CORNERS is \"$port_corners\", not \"slow\" or \"slow fast\""
+  }
   sta::worst_slack_cmd max
-  set mean [mean_clock_arrival clk slow]
+  set means [dict create]
+  foreach corner $port_corners {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  set registers {}
   foreach cell [dict keys [port_registers]] {
-    if {![string match *DF* [get_property [get_cells $cell] ref_name]]} continue
-    set arrival [clock_arrival_ps $cell]
-    if {$arrival eq {} || $arrival - $mean <= $port_target} continue
-    set before $arrival
+    if {[string match *DF* [get_property [get_cells $cell] ref_name]]} {
+      lappend registers $cell
+    }
+  }
+  foreach cell $registers {
+    # A swap that is undone leaves the arrivals stale until the next timing query, so with both corners
+    # each register is read after one. SS alone goes without, so that release 1.3 keeps its swaps.
+    if {[llength $port_corners] > 1} {
+      sta::worst_slack_cmd max
+    }
+    set late [port_lateness $cell $means]
+    if {$late eq {} || [tcl::mathfunc::max {*}[dict values $late]] <= $port_target} continue
+    set before $late
     set net [[[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK] getNet]
-    while {$arrival - $mean > $port_target && $net ne "NULL"} {
+    while {[tcl::mathfunc::max {*}[dict values $late]] > $port_target && $net ne "NULL"} {
       set driver "NULL"
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -273,12 +307,43 @@ if {[env_var_exists_and_non_empty SWAP_PORT_TARGET]} {
           $driver swapMaster $original
           break
         }
+        # with both corners read, a swap also keeps the stage's own setup and hold targets, since on
+        # release 1.3's route the clock buffers above 730 registers took setup from 10.1 to 3.8 ps
+        set now [port_lateness $cell $means]
+        set floor_setup [expr {min($setup_before, $setup_target)}]
+        set floor_hold [expr {min($hold_before, $hold_target)}]
+        if {[llength $port_corners] > 1 && ([dict get $now slow] > [dict get $late slow] || [dict get $now fast] > [dict get $late fast]
+            || [worst_slack -max -corner slow] < $floor_setup || [worst_slack -min -corner fast] < $floor_hold)} {
+          $driver swapMaster $original
+          break
+        }
         incr swapped
-        set arrival [clock_arrival_ps $cell]
+        set late $now
       }
       set net [[$driver findITerm A] getNet]
     }
-    puts [format "swap: port register %s from %+.1f to %+.1f ps about the mean" $cell [expr {$before - $mean}] [expr {$arrival - $mean}]]
+    set text [format "swap: port register %s from %+.1f to %+.1f ps about the mean" $cell [dict get $before slow] [dict get $late slow]]
+    if {[llength $port_corners] > 1} {
+      append text [format " at SS and from %+.1f to %+.1f ps at FF" [dict get $before fast] [dict get $late fast]]
+    }
+    puts $text
+  }
+
+  # latest port registers against the new means
+  if {[llength $port_corners] > 1} {
+    foreach corner $port_corners {
+      dict set means $corner [mean_clock_arrival clk $corner]
+    }
+    set latest [dict create slow {-1e9 {}} fast {-1e9 {}}]
+    foreach cell $registers {
+      dict for {corner offset} [port_lateness $cell $means] {
+        if {$offset > [lindex [dict get $latest $corner] 0]} {
+          dict set latest $corner [list $offset $cell]
+        }
+      }
+    }
+    puts [format "swap: latest port register %+.1f ps after the mean at SS (%s) and %+.1f ps at FF (%s)" \
+      {*}[dict get $latest slow] {*}[dict get $latest fast]]
   }
 }
 

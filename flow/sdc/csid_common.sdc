@@ -22,17 +22,21 @@ set ring_scan_out [get_ports {scan_out[8]}]
 # ring and core crossings
 # Every path into a synchronizer's first stage, and every FIFO word read in the other clock, is bounded by one core
 # period so that a Gray pointer and its word arrive in order, and is kept out of hold checks.
+set crossing_bound 889
+if {[info exists ::env(CORE_PERIOD)]} {
+  set crossing_bound $::env(CORE_PERIOD)
+}
 set first_stages [get_pins {*_sync.stage1*/D}]
-set_max_delay -ignore_clock_latency 889 -to $first_stages
+set_max_delay -ignore_clock_latency $crossing_bound -to $first_stages
 set_false_path -hold -to $first_stages
 set request_words [get_cells {u_ring.u_request_fifo.entries*}]
-set_max_delay -ignore_clock_latency 889 -from $request_words -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from $request_words -to [get_clocks clk]
 set_false_path -hold -from $request_words -to [get_clocks clk]
 set response_words [get_cells {u_ring.u_response_fifo.entries*}]
-set_max_delay -ignore_clock_latency 889 -from $response_words -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from $response_words -to [get_clocks ring_clk]
 set_false_path -hold -from $response_words -to [get_clocks ring_clk]
 # rst_n and ring_rst_n are asynchronous, and reach every register directly while test_mode bypasses the synchronizers
-set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 set core_clock [at_mean_arrival clk]

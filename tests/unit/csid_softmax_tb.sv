@@ -1,4 +1,7 @@
-module csid_softmax_tb;
+module csid_softmax_tb #(
+  // exponent stage of the sum and the product: 6 where the front has a partial-product stage
+  parameter int SUM_STAGE = 5
+);
 
   import csid_pkg::*;
 
@@ -91,7 +94,7 @@ module csid_softmax_tb;
     for (genvar query = 0; query < QUERIES; query++) begin : g_query
       assign lane_reciprocal[16*(QUERIES*lane+query) +: 16] =
         dut.g_lane[lane].u_lane.reciprocals[16*(QUERIES-query)-1 -: 16];
-      assign lane_exponent[16*(QUERIES*lane+query) +: 16] = query == int'(dut.stage_slot[5])
+      assign lane_exponent[16*(QUERIES*lane+query) +: 16] = query == int'(dut.stage_slot[SUM_STAGE])
         ? dut.g_lane[lane].u_lane.exponent : expected_exponent[exponent_index][16*(QUERIES*lane+query) +: 16];
     end
   end
@@ -103,10 +106,10 @@ module csid_softmax_tb;
           $display("%t: exponents %h, expected %h", $time, lane_exponent, expected_exponent[exponent_index]);
           errors++;
         end
-        if (int'(dut.stage_slot[5]) == QUERIES - 1)
+        if (int'(dut.stage_slot[SUM_STAGE]) == QUERIES - 1)
           exponent_index++;
       end
-      if (dut.product_load && dut.stage_first[5] && dut.stage_slot[5] == '0) begin
+      if (dut.product_load && dut.stage_first[SUM_STAGE] && dut.stage_slot[SUM_STAGE] == '0) begin
         if (lane_reciprocal !== expected_reciprocal[reciprocal_index]) begin
           $display("%t: reciprocals %h, expected %h", $time, lane_reciprocal,
                    expected_reciprocal[reciprocal_index]);

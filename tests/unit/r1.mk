@@ -31,8 +31,9 @@ $(R1_BUILD)/requant/Vcsid_requant_tb: csid_requant_tb.sv $(R1_REQUANT)
 	$(R1_VERILATOR) --Mdir $(@D) --top-module csid_requant_tb $(R1_REQUANT) $< > $(@D).build.log 2>&1 \
 	  || (tail -30 $(@D).build.log; false)
 
+R1_SOFTMAX_STAGE ?= 5
 $(R1_BUILD)/softmax/Vcsid_softmax_tb: csid_softmax_tb.sv $(R1_SOFTMAX)
-	$(R1_VERILATOR) --Mdir $(@D) --top-module csid_softmax_tb $(R1_SOFTMAX) $< > $(@D).build.log 2>&1 \
+	$(R1_VERILATOR) -GSUM_STAGE=$(R1_SOFTMAX_STAGE) --Mdir $(@D) --top-module csid_softmax_tb $(R1_SOFTMAX) $< > $(@D).build.log 2>&1 \
 	  || (tail -30 $(@D).build.log; false)
 
 # a run passes on exit status 0 and a closing line with no errors
