@@ -52,10 +52,10 @@ ci-tests: model-check unit xcheck
 	$(MAKE) xcheck DESIGN_JSON=$(GRADE_JSON)
 	$(MAKE) grade-unit
 
-# the array and engine benches on release 2.0's RTL
+# the unit benches of the units that release 2.0 changes, and the engine's, on its RTL
 grade-unit:
-	$(MAKE) -C tests/unit r1 r2 R1_RTL=../../$(GRADE_SRC)/rtl R1_BUILD=../../build/1250_unit/r1 R1_SOFTMAX_STAGE=6 \
-		R2_RTL=../../$(GRADE_SRC)/rtl R2_BUILD=../../build/1250_unit/r2
+	$(MAKE) -C tests/unit r1 r2 r3-csr R1_RTL=../../$(GRADE_SRC)/rtl R1_BUILD=../../build/1250_unit/r1 R1_SOFTMAX_STAGE=6 \
+		R2_RTL=../../$(GRADE_SRC)/rtl R2_BUILD=../../build/1250_unit/r2 R3_RTL=../../$(GRADE_SRC)/rtl R3_BUILD=../../build/1250_unit/r3
 
 ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES)

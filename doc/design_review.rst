@@ -270,3 +270,182 @@ failed, and what covers the change.
        reference network never reaches.
      - engine unit runs; the mixed case's layers with K of 1, 2 and 4
      - pass
+
+Speed grade 1.25 GHz, targets
+-----------------------------
+
+The targets of release 2.0 (800 ps, the port budgets as shares of the
+period, 1.78 mW a macro) were worked through against the plan as built and
+the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - T1
+     - The speed grade's baseline was release 1.2's placed setup, but
+       release 2.0 is a fresh synthesis, and the one fresh synthesis of
+       release 1.3's RTL placed at -385.8 ps at 889 ps against release
+       1.2's -78.8, with a drain multiplexer over 180 um from its register.
+       An RTL change judged at placement would measure the placement's
+       swing.
+     - serious
+     - Find and fix the cause in the flow before any RTL change. The
+       resizer put the buffers of nets that run round the notch into the
+       notch, and legalization moved them up to 110 um; the flow now pulls
+       every cell outside the rows back before legalization.
+     - run 020: both netlists placed at 889 ps, and the fresh netlist at
+       800 ps through the tree
+     - release 1.3's fresh netlist -135.1 ps against release 1.2's -79.9
+       ps, from -385.8 against -80.5; the rest of the gap is listed in
+       run 020
+   * - T2
+     - At the same cycles a report's energy barely moves with the clock,
+       so a goal 10% over release 1.3's 2,294.0 nJ gave back 78% of what
+       release 1.3 saved outside the SRAMs.
+     - moderate
+     - The goal is 5% over release 1.3: 2,409 nJ.
+     - the goal in ``signoff/csid_1250_recovered.toml``
+     - set; not yet run
+   * - T3
+     - The PE accumulate loop has no stage to spare at 800 ps, and a Vt
+       swap in it cannot be bought back.
+     - minor
+     - The recovery leaves the loop's cells in their flavour.
+     - the recovery's log on release 2.0's database
+     - not yet run
+   * - T4
+     - The port-register bound falls to 40 ps. The swap stage's port step
+       read SS alone at a 25 ps target, the formatter's ``in_ready`` came
+       2.8 ps later at FF, and run 018 showed a 7.8 ps gap between the
+       flow's reading and the sign-off's, leaving about 4 ps.
+     - moderate
+     - The port step reads SS and FF, each against its own mean, and keeps
+       a swap only while both worst slacks stay at the stage's own targets.
+     - the swap stage on release 1.3's routed database with both corners
+       read
+     - in_ready from +26.3 to +23.8 ps at FF, the latest port register
+       +16.2 ps at SS; run 021's table
+
+Speed grade 1.25 GHz, plan
+--------------------------
+
+The plan's section on the speed grade was worked through against the
+requirements and the plan alone: the turnaround cycle by cycle, the port
+paths, the SRAM path behind its clock gate, the PE loop, the requantizer's
+stages, the softmax and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - G1
+     - Removing the operand router's register to pay for a fourth
+       requantizer stage takes away the registered enables of the array's
+       operand clock gates. The zero flags would run from the read
+       registers in the macro arms across the L into clock-gate enables,
+       on a class already at -39.3 ps.
+     - serious
+     - The router's register stays. A fourth requantizer stage, if taken,
+       is paid for by merging the SRAM read register with the router's
+       register, the selection moving into the SRAM read path.
+     - placement at 800 ps of each requantizer candidate
+     - open
+   * - G2
+     - Clearing the product register takes ``product_live`` out of the
+       loop, but the carry flag drives 24 AND gates into the same adder, so
+       the worst path moves to it.
+     - serious
+     - The product register is not cleared. Four kept copies of each flag
+       were tried and left the loop at -227.9 ps, since the flag's buffer
+       was 47 ps of a path set by the flat mapping of the adder and
+       saturation. Each PE is mapped on its own instead.
+     - placement at 800 ps, the accumulator class against the baseline's
+       -136.8 ps (run 020)
+     - -12.6 ps with the PE mapped on its own
+   * - G3
+     - A fourth requantizer stage that only splits the multiply relieves
+       the first stage alone. The sum (-68.0 ps) and the rounding stage
+       (-62.0 ps) stay past the target.
+     - moderate
+     - The stages are balanced by logic: partial products reduced to
+       carry-save form in the second stage, the shift decoded a stage
+       early.
+     - placement at 800 ps of the three requantizer classes
+     - open
+   * - G4
+     - A product register cleared after its last live step needs a
+       priority over the next tile's first live step and a reset state.
+     - minor
+     - Moot: the product register is not cleared (G2).
+     - none needed
+     - closed
+   * - G5
+     - The inside port budgets at 800 ps left out the 5% derate, and came
+       16 to 22 ps high.
+     - minor
+     - The table gives 431, 317 and 470 ps.
+     - the sign-off's port budgets on release 2.0's database
+     - plan corrected
+   * - G6
+     - ``rpt_ready`` and ``wld_ready`` had no budget in the table.
+     - minor
+     - Both are driven from registers with their port's share, 320 and
+       440 ps outside. The SDC already sets them.
+     - the sign-off's port budgets
+     - plan corrected
+   * - G7
+     - The turnaround assertion counts to the cycle in which the operand
+       is held, so one more register on the chain might pass it.
+     - minor
+     - The assertion binds release 2.0 unchanged. A bench case with one
+       register added on the chain is to show whether it fails.
+     - the assertion with one added register
+     - open
+   * - G8
+     - The section did not say where release 2.0's RTL lives while
+       ``rtl/`` stays frozen for the 1.125 GHz builds.
+     - moderate
+     - Release 2.0's changes are a patch on release 1.3's RTL, applied by
+       make to a copy, with sign-off configurations of their own.
+     - ``make 1250-rtl``, ``signoff/csid_1250.toml``
+     - plan corrected
+   * - G9
+     - The interface gives ``clk`` as 889 ps only.
+     - minor
+     - The interface gives the period of each grade.
+     - none needed
+     - interface corrected
+   * - G10
+     - The grid is kept without an IR figure at 1.78 mW a macro.
+     - minor
+     - The grid stands if the sign-off's IR check passes on release 2.0's
+       database; release 1.3 read 1.37%, under the 1.80% at which the
+       higher power reaches 2%.
+     - the sign-off's IR check on release 2.0's database
+     - not yet run
+   * - G11
+     - The drain register's class (-44.0 ps) had no change.
+     - minor
+     - It is traded against the requantizer's first stage by useful skew.
+     - placement and the tree at 800 ps
+     - open
+   * - G12
+     - The recovery's reason for leaving the loop alone claimed it was the
+       only path without a spare stage.
+     - minor
+     - Reason corrected; the recovery keeps its margins on every path.
+     - none needed
+     - plan corrected

@@ -426,6 +426,20 @@ The wires of every net on them are removed and routed again.
 The useful skew widens the spread of register clock arrivals, which has no
 limit of its own, while the port registers stay within the port skew bound.
 
+At 800 ps the flow keeps its absolute margins, since hold, the macros' input
+hold and the difference between the flow's reading and the sign-off's do
+not scale with the period: the tree's 10 ps hold margin, the macros' 70 ps
+clock lead (the SRAM read path keeps about 570 ps spare), and the swap
+stage's 10 ps of setup and 5 ps of hold. The port-register bound falls from
+44.45 to 40 ps, so the swap stage's port step reads both SS and FF, with its
+target of 25 ps after the mean at each. That leaves 15 ps for the gap
+between the flow's reading and the sign-off's, of which run 018 showed 7.8
+ps once. The routed ECO still gives port registers more than 20 ps ahead of
+the mean a later clock. The recovery keeps its 10 ps setup and 5 ps hold
+margins and its 31% RVT target, and leaves the PE accumulate loop's cells in
+their flavour, since the loop, like the turnaround chain, has no stage to
+spare and holds most of the block's endpoints near the limit.
+
 RTL freeze
 ----------
 
@@ -453,3 +467,150 @@ is made this way: ``flow/scripts/eco_power.tcl`` builds its logic in 16
 cells on release 1.2's placed database, and the resynthesized patched RTL
 serves the sign-off's equivalence checks. The patched RTL synthesized and
 placed afresh came out far slower (run 018).
+
+Speed grade 1.25 GHz
+--------------------
+
+Release 2.0 is the block's 1.25 GHz grade for the next product: the same
+function, reference model, SRAMs, outline, pins, layers and power grid as
+the 1.125 GHz grade, closed at 800 ps at SS with the same uncertainty and
+derates, and leakage-recovered to at least 30% RVT cells. Its RTL is
+release 1.3's with the changes below, kept as a patch
+(``grade/speed_1250.patch``) that make applies to a copy of release 1.3's
+RTL, so that ``rtl/`` and release 1.3's patch stay as they were built. The
+neighbours run on the same core clock, so each port keeps its share of the
+period.
+
+======================================= =========================================================
+Path at 800 ps                          Budget
+======================================= =========================================================
+register to register                    about 736 ps for logic and wire, after 27 ps of setup
+                                        uncertainty and the 5% derate
+SRAM read                               240 ps with the typical view's derate, about 566 ps spare
+SRAM inputs                             from registers next to the macro, about 653 ps for
+                                        clock-to-output and wire after the 70 ps clock lead
+report and model inputs                 320 ps and 440 ps outside (40% and 55%), about 431 ps and
+                                        317 ps inside to the capture register next to the pins
+``rpt_ready``, ``wld_ready``            320 ps and 440 ps outside, driven from registers, about
+                                        431 ps and 317 ps inside
+``eig_ready``                           280 ps outside (35%), about 470 ps inside to the load
+                                        enable of 66 output registers
+eigenvector outputs                     280 ps outside, driven straight from registers, about
+                                        470 ps inside for clock insertion, clock-to-output and wire
+ring and ring clock                     unchanged: 1.8 ns each way of 4 ns
+ring to core crossings                  bounded at one core period, 800 ps
+port registers                          within 40 ps (5% of the period) of the register mean
+======================================= =========================================================
+
+Baseline
+~~~~~~~~
+
+The baseline is release 1.3's RTL synthesized afresh at 800 ps and placed
+with the flow of the 1.125 GHz grade and the row pull of run 020
+(runs/020_placement_swing.rst). Its placed setup at SS, with scan, clock
+gates, derates and uncertainty in, is -229.5 ps. The endpoint classes under
+40 ps of slack, worst first:
+
+=========================================== ========= ======== =============================
+Endpoint class                              endpoints worst ps start
+=========================================== ========= ======== =============================
+requantizer partial products                278       -229.5   drain register
+softmax exponent front (overflow, table)    62        -218.6   exponent multiplier register
+PE accumulator (the accumulate loop)        569       -136.8   PE ``product_live``
+PE product                                  103       -87.2    PE operand copies
+status counters (``error_count``)           9         -82.9    ring's CSR request address
+requantizer 40-bit sum                      77        -68.0    partial products
+requantizer result                          125       -62.0    shift register of the sum stage
+drain register                              38        -44.0    tile flags
+router zero flags, SRAM addresses           16        -39.3    control delay, layer counter
+=========================================== ========= ======== =============================
+
+The worst accumulate path has 47 ps of buffering on ``product_live`` and
+about 650 ps in 22 levels of adder and saturation, so the loop is set by
+its logic depth more than by the flag's load.
+
+Changes
+~~~~~~~
+
+Each change is judged at placement at 800 ps against its own class of
+endpoints in the baseline, until placed setup is within about 5% of the
+period (-40 ps). The model does not change, and the turnaround limit of 10
+cycles still binds.
+
+1. Placement. The resizer's buffers on nets that run round the notch are
+   pulled back into the rows before legalization (run 020). This is a flow
+   change and is in the baseline.
+2. PE accumulate loop. The loop's worst path has 47 ps of buffering on
+   ``product_live`` and 22 levels of adder and saturation, as the flat
+   mapping left them. Each PE is mapped on its own in synthesis, as the
+   softmax lanes are, which took the accumulator class from -136.8 to -12.6
+   ps and the PE product class from -87.2 to -20.2 ps at placement, for
+   1.7% more cell area. Four kept copies of each flag, tried first, left
+   the flat mapping's loop at -227.9 ps and were dropped (run 020). The
+   RTL does not change, the carry AND stays the only tile logic in the
+   loop, and the loop stays a single cycle.
+3. Softmax exponent front. The 8 x 16 product of the score difference and
+   the exponent multiplier feeds the overflow test and the table index in
+   the same cycle. It is registered as two 8 x 8 partial products, summed
+   in the next cycle ahead of the table, so that the exponent pipeline of
+   each lane is one cycle longer, and each lane keeps its own copy of the
+   multiplier register. The softmax layer takes a few cycles more a pass
+   and stays a small share of a report.
+4. Requantizer. The first stage's two 24 x 8 products start at the drain
+   register and at the writer's scale registers, and all three stages miss
+   (stage 1 -229.5, stage 2 -68.0, stage 3 -62.0 ps placed). A fourth stage
+   relieves the first stage only, unless the stages are balanced by logic,
+   and it has to be paid for on the turnaround chain. The operand router's
+   register cannot pay for it, since its zero flags come from the read data
+   and drive the array's operand clock-gate enables. Two candidates are
+   judged at placement before either is taken: the requantizer's stages
+   balanced within three cycles (four 24 x 4 partial products reduced to
+   carry-save form in stage 2, the shift decoded a stage early), or a
+   fourth stage paid for by merging the SRAM read register with the
+   router's register, the bank and window selection moving ahead of it into
+   the SRAM read path, which has about 566 ps spare.
+5. PE product. The 8 x 9 multiply of the operand copies is left to the
+   PE's own mapping (change 2) and the tree stage's repair. A second
+   product stage is the fallback, and would cost one cycle a layer, not
+   turnaround.
+6. Status counters. A clearing write's address decode ran into the 32-bit
+   increment of the frame counters. The clear now selects after the
+   increment, between the incremented count and the new frame's count,
+   which is the same function (a frame counted in the cycle of a clearing
+   write is kept), so the decode and the carry chain run side by side.
+7. Drain register. No change. Its class (-44.0 ps) is traded against the
+   requantizer's first stage by the useful skew on the drain registers.
+
+Layer turnaround at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The turnaround table of the 1.125 GHz grade stands until change 4 is
+decided. With a fourth requantizer stage paid for by the merged read and
+router register it becomes:
+
+== ====================================================================
+1  accumulator (last accumulate of the tile)
+2  drain register
+3  requantizer, partial products
+4  requantizer, partial sums
+5  requantizer, 40-bit sum
+6  requantizer, round and saturate
+7  SRAM input registers (write)
+8  SRAM write; the next layer's read address enters the SRAM input registers
+9  SRAM read, bank and window selection
+10 read and router register
+11 array operand register
+== ====================================================================
+
+Stages 2 to 11 still take 10 cycles, with none to spare.
+
+What stays
+~~~~~~~~~~
+
+The floorplan, macro places, pins and grid of the 1.125 GHz grade, the SRAM
+wrapper's write latency, the scan chains and clock gates, the ring at 4 ns
+and the PE accumulate as a single-cycle loop. The grid is kept if the
+sign-off's static IR check passes at 1.78 mW a macro on release 2.0's
+database; release 1.3 read 1.37%, under the 1.80% at which the higher
+power would reach 2%. The flow's tree, repair, swap and recovery margins
+are derived for 800 ps in the timing closure section.

@@ -194,9 +194,10 @@ FLOORPLAN_ODB ?= $(RESULTS)/3_place.odb
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB) --out build/signoff/csid_early
 
+FLOORPLAN_ARGS ?=
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_ODB) \
-		--synth $(RESULTS)/1_synth.odb --chains $(RESULTS)/scan_chains.txt
+		--synth $(RESULTS)/1_synth.odb --chains $(RESULTS)/scan_chains.txt $(FLOORPLAN_ARGS)
 
 # the check must reject a rectangular die with misplaced pins and a lone macro
 check-floorplan-fails:
@@ -271,13 +272,15 @@ lp-%: lp-rtl
 # build/1250/rtl, synthesized afresh at a core period of 800 ps as flow variant 1250 and recovered as
 # 1250_recovered, in the 1.125 GHz grade's outline, pins and grid. Any target of this file runs on it
 # as 1250-TARGET, for example make 1250-place. Each PE is mapped on its own, and the resizer's buffers
-# that land outside the rows are pulled back before legalization (runs/020_placement_swing.rst).
+# that land outside the rows are pulled back before legalization (runs/020_placement_swing.rst). The
+# outline is the 1.125 GHz grade's, so the floorplan check reports the netlist's utilization in it
+# without judging it against the 54% that sized that outline.
 GRADE_SRC = build/1250
 GRADE_JSON = $(GRADE_SRC)/design.json
 GRADE_PATCH = grade/speed_1250.patch
 GRADE_ARGS = FLOW_VARIANT=1250 CORE_PERIOD=800 DESIGN_JSON=$(GRADE_JSON) SYNTH_KEEP_UNITS='*csid_pe?csid*' \
 	PRE_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl POST_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl \
-	ECO_LATE_LEAF_HOIST=1 SWAP_PORT_TARGET=25 SWAP_PORT_CORNERS="slow fast" \
+	ECO_LATE_LEAF_HOIST=1 SWAP_PORT_TARGET=25 SWAP_PORT_CORNERS="slow fast" FLOORPLAN_ARGS="--start-utilization 0" \
 	SIGNOFF_CONFIG=signoff/csid_1250.toml RECOVER_VARIANT=1250_recovered RECOVER_CONFIG=signoff/csid_1250_recovered.toml \
 	SIGNOFF_NAME=csid_1250
 

@@ -83,3 +83,15 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 019_clean_checkout,swap,10.1,0.0,5.7,0,0,,76caf5a
 019_csid_lp,signoff,10.1,0.0,5.7,0,0,16148,76caf5a
 019_lp_recovered,signoff,10.2,0.0,7.9,0,0,16148,76caf5a
+020_base_889_stock,place,-80.5,-3232.0,-12.1,,,21388,fe5103a
+020_fresh_889_stock,place,-385.8,-11646.5,-12.1,,,20666,fe5103a
+020_base_889_pull,place,-79.9,-3322.2,-12.3,,,20663,b17deea
+020_fresh_889_pull,place,-135.1,-12466.7,-12.1,,,20655,b17deea
+020_fresh_889_pull,cts,-17.9,-87.7,7.2,,,,b17deea
+020_fresh_800,place,-229.5,-56901.2,-12.4,,,21155,b17deea
+020_fresh_800,cts,-52.7,-3318.7,-13.8,,,,b17deea
+020_pe_alone_800,place,-185.3,-23115.6,-12.3,,,21524,b17deea
+020_flag_copies_800,place,-227.9,-39108.0,-12.2,,,21242,b17deea
+020_softmax_flag_copies_800,place,-141.5,-17166.2,-12.0,,,21169,b17deea
+020_pe_alone_softmax_800,place,-186.2,-21896.1,-11.8,,,21429,b17deea
+020_abc600_csr_800,place,-273.0,-20861.6,-12.4,,,21514,b17deea

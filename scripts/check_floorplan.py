@@ -394,6 +394,9 @@ def main():
     parser.add_argument("--synth", help="scan-swapped synthesis database, for the starting utilization")
     parser.add_argument("--chains", help="scan chain list written by the stitching step")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
+    parser.add_argument("--start-utilization", type=float, default=0.54,
+                        help="starting utilization that sized the outline, or 0 for a speed grade that takes "
+                             "another grade's outline (the netlist's utilization is then reported, not judged)")
     args = parser.parse_args()
 
     check = Checker()
@@ -404,7 +407,10 @@ def main():
     _, margin = core_l_area(block, dbu, width, height)
     if args.synth:
         start = load(args.synth).getChip().getBlock()
-        check_utilization(check, start, dbu, width, height, 0.54, "synthesis", block)
+        target = args.start_utilization if args.start_utilization > 0 else None
+        check_utilization(check, start, dbu, width, height, target, "synthesis", block)
+        if target is None:
+            print("synthesis: the outline is another grade's, so the starting utilization is not judged")
     check_utilization(check, block, dbu, width, height, None, "placed")
     macros = check_macros(check, block, dbu, width, height, margin)
     check_keepouts(check, block, dbu, macros)
