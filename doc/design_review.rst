@@ -358,11 +358,10 @@ stages, the softmax and hold at FF.
        registers in the macro arms across the L into clock-gate enables,
        on a class already at -39.3 ps.
      - serious
-     - The router's register stays. A fourth requantizer stage, if taken,
-       is paid for by merging the SRAM read register with the router's
-       register, the selection moving into the SRAM read path.
-     - placement at 800 ps of each requantizer candidate
-     - open
+     - The router's register stays. The requantizer keeps three stages,
+       balanced by logic (G3), so no stage needs paying for.
+     - placement at 800 ps of the balanced requantizer (run 020)
+     - closed; turnaround unchanged
    * - G2
      - Clearing the product register takes ``product_live`` out of the
        loop, but the carry flag drives 24 AND gates into the same adder, so
@@ -380,11 +379,12 @@ stages, the softmax and hold at FF.
        the first stage alone. The sum (-68.0 ps) and the rounding stage
        (-62.0 ps) stay past the target.
      - moderate
-     - The stages are balanced by logic: partial products reduced to
-       carry-save form in the second stage, the shift decoded a stage
-       early.
-     - placement at 800 ps of the three requantizer classes
-     - open
+     - Three stages balanced by logic: a carry-save Booth product with the
+       shift as one-hot fields, the product plus the rounding half, and a
+       shift that rounds by itself with saturation beside it. Each lane is
+       mapped on its own.
+     - placement at 800 ps of the three requantizer classes (run 020)
+     - requantizer's worst class +22.7 ps; block at -67.6 ps placed
    * - G4
      - A product register cleared after its last live step needs a
        priority over the next tile's first live step and a reset state.

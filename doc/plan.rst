@@ -559,16 +559,19 @@ cycles still binds.
 4. Requantizer. The first stage's two 24 x 8 products start at the drain
    register and at the writer's scale registers, and all three stages miss
    (stage 1 -229.5, stage 2 -68.0, stage 3 -62.0 ps placed). A fourth stage
-   relieves the first stage only, unless the stages are balanced by logic,
-   and it has to be paid for on the turnaround chain. The operand router's
-   register cannot pay for it, since its zero flags come from the read data
-   and drive the array's operand clock-gate enables. Two candidates are
-   judged at placement before either is taken: the requantizer's stages
-   balanced within three cycles (four 24 x 4 partial products reduced to
-   carry-save form in stage 2, the shift decoded a stage early), or a
-   fourth stage paid for by merging the SRAM read register with the
-   router's register, the bank and window selection moving ahead of it into
-   the SRAM read path, which has about 566 ps spare.
+   would have to be paid for on the turnaround chain, and the operand
+   router's register cannot pay for it, since its zero flags come from the
+   read data and drive the array's operand clock-gate enables. The three
+   stages are balanced by logic instead. Stage 1 reduces the radix-4 Booth
+   rows of the 24 x 16 product to a carry-save pair and registers the shift
+   as two one-hot fields. Stage 2 adds the half of the last place that the
+   shift keeps, in carry-save form, and resolves the 41-bit sum. Stage 3
+   shifts, which now rounds half up by itself, clears the last bit on a
+   tie, and decides saturation from the sum and a thermometer of the shift
+   beside the shifter. Each lane is mapped on its own in synthesis, since
+   the flat mapping slowed the resolved sum (about 370 ps of logic) to
+   730 ps. Without wires each stage takes 449 to 478 ps, and placed the
+   requantizer's worst class has +22.7 ps (run 020).
 5. PE product. The 8 x 9 multiply of the operand copies is left to the
    PE's own mapping (change 2) and the tree stage's repair. A second
    product stage is the fallback, and would cost one cycle a layer, not
@@ -584,25 +587,8 @@ cycles still binds.
 Layer turnaround at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The turnaround table of the 1.125 GHz grade stands until change 4 is
-decided. With a fourth requantizer stage paid for by the merged read and
-router register it becomes:
-
-== ====================================================================
-1  accumulator (last accumulate of the tile)
-2  drain register
-3  requantizer, partial products
-4  requantizer, partial sums
-5  requantizer, 40-bit sum
-6  requantizer, round and saturate
-7  SRAM input registers (write)
-8  SRAM write; the next layer's read address enters the SRAM input registers
-9  SRAM read, bank and window selection
-10 read and router register
-11 array operand register
-== ====================================================================
-
-Stages 2 to 11 still take 10 cycles, with none to spare.
+The requantizer keeps three stages, so the turnaround table of the 1.125
+GHz grade stands: stages 2 to 11 take 10 cycles, with none to spare.
 
 What stays
 ~~~~~~~~~~

@@ -271,14 +271,15 @@ lp-%: lp-rtl
 # Release 2.0, the 1.25 GHz grade: release 1.3's RTL with grade/speed_1250.patch applied to a copy in
 # build/1250/rtl, synthesized afresh at a core period of 800 ps as flow variant 1250 and recovered as
 # 1250_recovered, in the 1.125 GHz grade's outline, pins and grid. Any target of this file runs on it
-# as 1250-TARGET, for example make 1250-place. Each PE is mapped on its own, and the resizer's buffers
+# as 1250-TARGET, for example make 1250-place. Each PE and each requantizer lane is mapped on its own,
+# and the resizer's buffers
 # that land outside the rows are pulled back before legalization (runs/020_placement_swing.rst). The
 # outline is the 1.125 GHz grade's, so the floorplan check reports the netlist's utilization in it
 # without judging it against the 54% that sized that outline.
 GRADE_SRC = build/1250
 GRADE_JSON = $(GRADE_SRC)/design.json
 GRADE_PATCH = grade/speed_1250.patch
-GRADE_ARGS = FLOW_VARIANT=1250 CORE_PERIOD=800 DESIGN_JSON=$(GRADE_JSON) SYNTH_KEEP_UNITS='*csid_pe?csid*' \
+GRADE_ARGS = FLOW_VARIANT=1250 CORE_PERIOD=800 DESIGN_JSON=$(GRADE_JSON) SYNTH_KEEP_UNITS='*csid_pe?csid* *csid_requant_lane?csid*' \
 	PRE_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl POST_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl \
 	ECO_LATE_LEAF_HOIST=1 SWAP_PORT_TARGET=25 SWAP_PORT_CORNERS="slow fast" FLOORPLAN_ARGS="--start-utilization 0" \
 	SIGNOFF_CONFIG=signoff/csid_1250.toml RECOVER_VARIANT=1250_recovered RECOVER_CONFIG=signoff/csid_1250_recovered.toml \

@@ -134,6 +134,9 @@ baseline                                     -229.5 ps -136.8 ps         -87.2 p
 each PE mapped on its own in synthesis       -185.3 ps -12.6 ps          -20.2 ps
 four kept copies of the PE's two flags       -227.9 ps -227.9 ps         -73.6 ps
 PE mapped alone, softmax partial products    -186.2 ps +24.8 ps          +18.7 ps
+the same with the balanced requantizer and   -67.6 ps  +4.9 ps           +0.2 ps
+its lanes mapped alone, counters' clear
+after the increment
 ============================================ ========= ================= =================
 
 A trial with both the flag copies and the softmax exponent front's
@@ -162,6 +165,29 @@ ABC's delay target at 600 ps in place of 800 placed at -273.0 ps, the
 counters at -75.1 and -52.1 ps but the requantizer's first stage at -273.0
 ps from a scale register and the router's zero flags at -91.2 ps, so the
 delay target stays at the period.
+
+The requantizer's three stages were then balanced by logic (the plan's
+change 4): a carry-save Booth product with the shift registered as one-hot
+fields, the product plus the rounding half, and a shift that rounds by
+itself with saturation decided beside it. Mapped without wires, lane alone,
+its stages took 420, 462 and 361 ps against 617, 372 and 534 ps for the
+old lane; in the flat block the resolved sum still came out at 730 ps, and
+with each lane mapped on its own at 478, 469 and 449 ps. The lane passes
+the requantizer and engine unit benches and the locked bench at 7,413
+cycles, and matched the old lane over 20 million random cycles in a
+cycle-by-cycle comparison of the two lanes side by side, a bench that is
+not kept in the repository; it is not proved equal. With it, each lane and
+each PE mapped alone, the softmax partial products and the counters'
+change, the block places at 800 ps at -67.6 ps, TNS -0.23 ns, with one
+class beyond 40 ps::
+
+    placed: setup WNS -67.6 ps, TNS -226.7 ps at the slow corner
+    placed: class u_csr.error_count[*], 5 endpoints under 40 ps, worst -67.6 ps from u_formatter.frame_sent_error
+    placed: class u_model_loader.position[*], 10 endpoints under 40 ps, worst -12.1 ps from u_model_loader.position[*]
+    placed: class u_engine.u_requant.g_lane[*].u_lane.product[*], 6 endpoints under 40 ps, worst 22.7 ps from u_engine.u_array.drain_data[*]
+
+The error counter's path runs from the formatter's ``frame_sent_error``
+across the block into the counter's increment.
 
 Not run: detailed routing of any of these, and the closure stage's own
 report of classes at 889 ps for release 1.2.

@@ -95,3 +95,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 020_softmax_flag_copies_800,place,-141.5,-17166.2,-12.0,,,21169,b17deea
 020_pe_alone_softmax_800,place,-186.2,-21896.1,-11.8,,,21429,b17deea
 020_abc600_csr_800,place,-273.0,-20861.6,-12.4,,,21514,b17deea
+020_balanced_requant_800,place,-67.6,-226.7,-12.2,,,20986,b17deea

@@ -23,9 +23,10 @@ if {$::env(SYNTH_HIERARCHICAL)} {
   # cells and 6.8% more area (runs/011_routable_placement.rst), so they are mapped flat. The PE's
   # operand copies are kept apart only so that they are not merged back into one register.
   setattr -mod -set keep_hierarchy 1 *csid_softmax_lane* *csid_operand_copy*
-  # SYNTH_KEEP_UNITS maps more modules on their own. At 800 ps each PE is, since the flat mapping of
-  # its adder and saturation put the accumulate loop at -136.8 ps after placement and the PE's own at
-  # -12.6 ps, for 1.7% more area (runs/020_placement_swing.rst).
+  # SYNTH_KEEP_UNITS maps more modules on their own. At 800 ps each PE and each requantizer lane is,
+  # since ABC recovers area on every path of a flat netlist up to its worst one: the flat mapping put
+  # the accumulate loop at -136.8 ps after placement and the PE's own at -12.6 ps, for 1.7% more area,
+  # and a requantizer stage of about 370 ps of logic came out at 730 ps flat (runs/020_placement_swing.rst).
   if {[env_var_exists_and_non_empty SYNTH_KEEP_UNITS]} {
     setattr -mod -set keep_hierarchy 1 {*}$::env(SYNTH_KEEP_UNITS)
   }
