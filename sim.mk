@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG ?= signoff/csid.toml
 
-.PHONY: cases model-test unit bench mutants coverage xcheck xcheck-fails ci ci-function ci-tests ci-layout ci-early ci-floorplan
+.PHONY: cases model-test unit bench mutants coverage xcheck xcheck-fails ci ci-function ci-tests ci-layout ci-early ci-floorplan grade-unit csr-equiv csr-equiv-fails
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -51,11 +51,26 @@ ci-tests: model-check unit xcheck
 	$(MAKE) xcheck DESIGN_JSON=$(LP_JSON)
 	$(MAKE) xcheck DESIGN_JSON=$(GRADE_JSON)
 	$(MAKE) grade-unit
+	$(MAKE) csr-equiv csr-equiv-fails
+	$(MAKE) turnaround-check
 
-# the unit benches of the units that release 2.0 changes, and the engine's, on its RTL
+# the unit benches of the units that release 2.0 changes, and the engine's, on its RTL, with its
+# requantizer lane against release 1.3's
 grade-unit:
-	$(MAKE) -C tests/unit r1 r2 r3-csr R1_RTL=../../$(GRADE_SRC)/rtl R1_BUILD=../../build/1250_unit/r1 R1_SOFTMAX_STAGE=6 \
+	$(MAKE) -C tests/unit r1 r2 r3-csr r5-requant-equiv r5-requant-equiv-fails R1_RTL=../../$(GRADE_SRC)/rtl R1_BUILD=../../build/1250_unit/r1 R1_SOFTMAX_STAGE=6 \
 		R2_RTL=../../$(GRADE_SRC)/rtl R2_BUILD=../../build/1250_unit/r2 R3_RTL=../../$(GRADE_SRC)/rtl R3_BUILD=../../build/1250_unit/r3
+
+# Release 2.0's status counters against release 1.3's, by sequential equivalence (Yosys); a copy that
+# drops a frame counted in the cycle of a clearing write must fail it
+csr-equiv:
+	scripts/unit_equiv.sh csid_csr $(LP_SRC)/rtl/csid_csr.sv $(GRADE_SRC)/rtl/csid_csr.sv build/equiv/csr
+
+csr-equiv-fails:
+	mkdir -p build/equiv/csr_bad
+	sed "s/clear_errors ? {31'd0, frame_sent_error}/clear_errors ? 32'd0/" $(GRADE_SRC)/rtl/csid_csr.sv > build/equiv/csr_bad/csid_csr.sv
+	grep -q "clear_errors ? 32'd0 :" build/equiv/csr_bad/csid_csr.sv
+	if scripts/unit_equiv.sh csid_csr $(LP_SRC)/rtl/csid_csr.sv build/equiv/csr_bad/csid_csr.sv build/equiv/csr_bad; then \
+		echo "csr-equiv-fails: not caught"; exit 1; else echo "csr-equiv-fails: caught"; fi
 
 ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES)
@@ -94,3 +109,24 @@ xcheck-fails:
 	grep -q 'out_valid <= out_valid;' build/xcheck_bad/csid_skid.sv
 	files="$(patsubst %/csid_skid.sv,build/xcheck_bad/csid_skid.sv,$(RTL_FILES))"; \
 	if scripts/xcheck.sh build/xcheck_bad "$$files"; then echo "xcheck-fails: not caught"; exit 1; else echo "xcheck-fails: caught"; fi
+
+# Each patch adds one register on the layer turnaround chain of a copy of release 2.0's RTL, and a
+# turnaround assertion must then fail while the bench's answers still pass. The operand stage is not
+# caught, because the assertion adds the operand path's delay as a constant, so this target fails
+# until the assertion measures that path. Only the mixed network's run catches the write stage, since
+# elsewhere the last tile of a layer ends in a padded column, which the assertion counts from.
+TURNAROUND_PATCHES = operand_stage write_stage
+
+.PHONY: turnaround-margin
+turnaround-margin:
+	tests/turnaround/margin.sh $(GRADE_JSON) $(GRADE_SRC) build/turnaround $(TURNAROUND_PATCHES)
+
+# The turnaround monitor, bound into csid_engine with the locked bench, measures every layer boundary
+# of the bench's runs on release 2.0's and release 1.3's RTL, and must flag each turnaround-margin
+# patch on a copy of release 2.0's RTL.
+TURNAROUND_CHECK_DIR ?= build/turnaround_check
+
+.PHONY: turnaround-check
+turnaround-check:
+	tests/turnaround/check.sh "release 2.0" $(GRADE_JSON) $(GRADE_SRC) $(TURNAROUND_CHECK_DIR)/grade $(TURNAROUND_PATCHES)
+	tests/turnaround/check.sh "release 1.3" $(LP_JSON) $(LP_SRC) $(TURNAROUND_CHECK_DIR)/lp

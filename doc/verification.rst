@@ -253,6 +253,68 @@ placed or routed database, simulated in Verilator from the kit's cell
 models, and ``make scan-shift-fails`` passes only when a chain list with one
 flop left out is caught.
 
+Release 2.0 checks
+------------------
+
+Release 2.0 changes the status counters, the requantizer lane and the
+softmax exponent front for timing at 800 ps. The locked testbench and the
+unit benches run on its RTL, and three checks of the project's own compare
+it with release 1.3 or hold the turnaround to the plan.
+
+=========================== ================================================================
+Target                      Check
+=========================== ================================================================
+``csr-equiv``               Yosys pairs the registers of release 1.3's and release 2.0's
+                            ``csid_csr`` by name and proves them equal by induction.
+                            ``csr-equiv-fails`` passes only when a copy whose error counter
+                            steps by two is not proved.
+``r5-requant-equiv``        The old and the new requantizer lane side by side in Verilator,
+                            compared in every cycle after both have loaded each stage once:
+                            every shift against corner values of the accumulator and the
+                            multiplier, then 16 million random cycles with ties and the
+                            int8 and int16 limits weighted, random enables, scan enable and
+                            resets. ``r5-requant-equiv-fails`` passes only when copies of
+                            the new lane without the tie rule, or with the int8 limit one
+                            bit late, fail.
+``turnaround-check``        A monitor bound into ``csid_engine`` with the locked bench
+                            measures each layer boundary from the drain register holding
+                            the last real column to the array operand register holding the
+                            next layer's first operand, and for a softmax layer to its first
+                            read word. Every run must pass with no boundary over 10 cycles
+                            and at least one checked, on release 1.3's and release 2.0's
+                            RTL, and each copy of ``tests/turnaround`` must be flagged.
+``turnaround-margin``       The RTL's own assertions on the same two copies. It fails, and
+                            is listed in ``signoff/pending``.
+=========================== ================================================================
+
+The requantizer lanes are not proved equal. A miter of the whole lane was
+undecided after 5 minutes, and, with the lanes cut at their registers, the
+rounding stage and the sum stage were proved equal by ABC's ``&cec`` while
+the 24 x 16 product was undecided by every method tried within 20 minutes
+(``&acec``, ``&polyn``, case splits on the multiplier). The comparison bench
+is what stands.
+
+The copies of ``tests/turnaround`` add one register ahead of the operand
+router and one after the requantizer, each with its control delayed to
+match, so that the bench's answers still pass. The RTL's assertions add the
+operand path as a constant of 5 cycles and count from the last drain slot
+even when it holds a padded column, so they miss the first copy and catch
+the second only in the mixed run. The monitor reads, on both releases:
+
+================================ ========== ======
+Boundary                         Boundaries Cycles
+================================ ========== ======
+conv3 to conv3                   22         10
+conv3 to matmul                  27         10
+matmul to matmul, padded column  111        10
+matmul to matmul, full tile      9          10
+matmul to softmax                27         10
+softmax to matmul                27         7
+================================ ========== ======
+
+No boundary in the bench waits on the formatter, and the bench has no
+softmax to conv3, softmax to softmax or conv3 to softmax boundary.
+
 Running
 -------
 
