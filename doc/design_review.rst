@@ -317,9 +317,12 @@ the integration notes.
      - The PE accumulate loop has no stage to spare at 800 ps, and a Vt
        swap in it cannot be bought back.
      - minor
-     - The recovery leaves the loop's cells in their flavour.
+     - The recovery leaves the loop's cells in their flavour: every cell
+       on a path from a PE's accumulator or carry register back to an
+       accumulator input, about 345 cells a PE.
      - the recovery's log on release 2.0's database
-     - not yet run
+     - in the flow (``RECOVER_KEEP_LOOPS``); not yet run on a routed
+       database
    * - T4
      - The port-register bound falls to 40 ps. The swap stage's port step
        read SS alone at a 25 ps target, the formatter's ``in_ready`` came
@@ -410,17 +413,28 @@ stages, the softmax and hold at FF.
      - The turnaround assertion counts to the cycle in which the operand
        is held, so one more register on the chain might pass it.
      - minor
-     - The assertion binds release 2.0 unchanged. A bench case with one
-       register added on the chain is to show whether it fails.
-     - the assertion with one added register
-     - open
+     - The assertion binds release 2.0 unchanged. Two copies of release
+       2.0's RTL each add one register on the chain with the function
+       kept, one ahead of the operand router and one after the
+       requantizer, and the locked bench passes on both. The RTL's
+       assertions miss the operand register, since they add the operand
+       path as a constant of 5 cycles, and catch the write register only
+       in the mixed run, since elsewhere the last tile of a layer ends in
+       a padded column, from which they count. A monitor bound into
+       ``csid_engine`` with the locked bench measures each boundary from
+       the drain of the last real column to the operand register.
+     - ``make turnaround-margin`` (the assertions) and ``make
+       turnaround-check`` (the monitor)
+     - the assertions' miss is listed; the monitor reads 10 cycles at all
+       196 product boundaries of the bench on releases 1.3 and 2.0 and
+       flags both copies at 11
    * - G8
      - The section did not say where release 2.0's RTL lives while
        ``rtl/`` stays frozen for the 1.125 GHz builds.
      - moderate
      - Release 2.0's changes are a patch on release 1.3's RTL, applied by
        make to a copy, with sign-off configurations of their own.
-     - ``make 1250-rtl``, ``signoff/csid_1250.toml``
+     - ``make grade-rtl``, ``signoff/csid_1250.toml``
      - plan corrected
    * - G9
      - The interface gives ``clk`` as 889 ps only.

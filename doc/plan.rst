@@ -437,7 +437,8 @@ between the flow's reading and the sign-off's, of which run 018 showed 7.8
 ps once. The routed ECO still gives port registers more than 20 ps ahead of
 the mean a later clock. The recovery keeps its 10 ps setup and 5 ps hold
 margins and its 31% RVT target, and leaves the PE accumulate loop's cells in
-their flavour, since the loop, like the turnaround chain, has no stage to
+their flavour (every cell on a path from a PE's accumulator or carry register
+back to an accumulator input), since the loop, like the turnaround chain, has no stage to
 spare and holds most of the block's endpoints near the limit.
 
 RTL freeze
@@ -581,6 +582,12 @@ cycles still binds.
    increment, between the incremented count and the new frame's count,
    which is the same function (a frame counted in the cycle of a clearing
    write is kept), so the decode and the carry chain run side by side.
+   The frame flag still runs across the block into the increment (-67.6
+   ps placed). Taking the increment by one from the counter's own register,
+   with the flag selecting it, removed that class, but the netlist then
+   placed with three PE accumulate loops torn between their operands and
+   their drain lane (-247.6 ps, run 022), so it is not kept; the tree stage
+   closes the counter's path (-23.2 ps for the block after the tree).
 7. Drain register. No change. Its class (-44.0 ps) is traded against the
    requantizer's first stage by the useful skew on the drain registers.
 
@@ -588,7 +595,11 @@ Layer turnaround at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requantizer keeps three stages, so the turnaround table of the 1.125
-GHz grade stands: stages 2 to 11 take 10 cycles, with none to spare.
+GHz grade stands: stages 2 to 11 take 10 cycles, with none to spare. A
+monitor bound into the engine with the locked testbench measures every
+boundary of the bench at 10 cycles on both releases, and flags a register
+added on the chain, which the RTL's own assertion can miss (``make
+turnaround-check``; Verification of csid, Release 2.0 checks).
 
 What stays
 ~~~~~~~~~~

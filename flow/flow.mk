@@ -272,18 +272,19 @@ lp-%: lp-rtl
 # build/1250/rtl, synthesized afresh at a core period of 800 ps as flow variant 1250 and recovered as
 # 1250_recovered, in the 1.125 GHz grade's outline, pins and grid. Any target of this file runs on it
 # as 1250-TARGET, for example make 1250-place. Each PE and each requantizer lane is mapped on its own,
-# and the resizer's buffers
-# that land outside the rows are pulled back before legalization (runs/020_placement_swing.rst). The
+# and the resizer's buffers that land outside the rows are pulled back before legalization
+# (runs/020_placement_swing.rst). The recovery leaves the PE accumulate loop in its flavour. The
 # outline is the 1.125 GHz grade's, so the floorplan check reports the netlist's utilization in it
 # without judging it against the 54% that sized that outline.
 GRADE_SRC = build/1250
 GRADE_JSON = $(GRADE_SRC)/design.json
 GRADE_PATCH = grade/speed_1250.patch
+GRADE_PERIOD_NS = 0.8
 GRADE_ARGS = FLOW_VARIANT=1250 CORE_PERIOD=800 DESIGN_JSON=$(GRADE_JSON) SYNTH_KEEP_UNITS='*csid_pe?csid* *csid_requant_lane?csid*' \
 	PRE_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl POST_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl \
 	ECO_LATE_LEAF_HOIST=1 SWAP_PORT_TARGET=25 SWAP_PORT_CORNERS="slow fast" FLOORPLAN_ARGS="--start-utilization 0" \
 	SIGNOFF_CONFIG=signoff/csid_1250.toml RECOVER_VARIANT=1250_recovered RECOVER_CONFIG=signoff/csid_1250_recovered.toml \
-	SIGNOFF_NAME=csid_1250
+	SIGNOFF_NAME=csid_1250 RECOVER_KEEP_LOOPS='*.u_pe.sum* *.u_pe.carry*'
 
 # the copies are rewritten only where their content changes, since ORFS remakes synthesis by date
 grade-rtl: lp-rtl
@@ -292,7 +293,7 @@ grade-rtl: lp-rtl
 	cp -r $(LP_SRC)/rtl $(GRADE_SRC)/patched/rtl
 	if [ -s $(GRADE_PATCH) ]; then patch -p1 -s -d $(GRADE_SRC)/patched < $(GRADE_PATCH); fi
 	rsync -rc --delete $(GRADE_SRC)/patched/rtl/ $(GRADE_SRC)/rtl/
-	$(PYTHON) scripts/variant_json.py design.json $(GRADE_SRC) > $(GRADE_JSON).new
+	$(PYTHON) scripts/variant_json.py design.json $(GRADE_SRC) clk=$(GRADE_PERIOD_NS) > $(GRADE_JSON).new
 	if cmp -s $(GRADE_JSON).new $(GRADE_JSON); then rm $(GRADE_JSON).new; else mv $(GRADE_JSON).new $(GRADE_JSON); fi
 
 1250-%: grade-rtl

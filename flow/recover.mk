@@ -9,6 +9,8 @@ RECOVER_INPUT_SDC ?= $(RESULTS)/6_final.sdc
 RECOVER_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 RECOVER_SPEF_FAST ?= $(RESULTS)/6_final.spef
 RECOVER_RVT_TARGET ?= 31
+# registers of loops whose cells keep their flavour (vt_recover.tcl); empty for releases 1.2 and 1.3
+RECOVER_KEEP_LOOPS ?=
 # the sign-off configuration of the recovered copy, and the name of the main database's sign-off run
 # whose workload activity the leakage report takes (release 1.3: make lp-signoff sets both)
 RECOVER_CONFIG ?= signoff/csid_recovered.toml
@@ -26,7 +28,7 @@ recover-swap:
 	mkdir -p $(RECOVER_RESULTS)
 	RECOVER_INPUT=$(abspath $(RECOVER_INPUT)) RECOVER_OUTPUT=$(abspath $(RECOVER_RESULTS))/5_route.odb \
 	RECOVER_SPEF_SLOW=$(abspath $(RECOVER_SPEF_SLOW)) RECOVER_SPEF_FAST=$(abspath $(RECOVER_SPEF_FAST)) \
-	RECOVER_RVT_TARGET=$(RECOVER_RVT_TARGET) \
+	RECOVER_RVT_TARGET=$(RECOVER_RVT_TARGET) RECOVER_KEEP_LOOPS='$(RECOVER_KEEP_LOOPS)' \
 		$(RECOVER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_recover.tcl RUN_LOG_NAME_STEM=5_6_vt_recover
 	cp $(RECOVER_INPUT_SDC) $(RECOVER_RESULTS)/5_route.sdc
 

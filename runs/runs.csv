@@ -96,3 +96,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 020_pe_alone_softmax_800,place,-186.2,-21896.1,-11.8,,,21429,b17deea
 020_abc600_csr_800,place,-273.0,-20861.6,-12.4,,,21514,b17deea
 020_balanced_requant_800,place,-67.6,-226.7,-12.2,,,20986,b17deea
+022_flag_select_800,place,-247.6,-8375.0,-12.2,,,21032,0f7e519
+022_flag_select_weight5_800,place,-247.6,-8375.0,-12.2,,,21032,0f7e519
+022_flag_select_clusters_800,place,-94.8,-26598.1,-12.2,,,21022,0f7e519
+022_flag_select_clusters_refined_800,place,-83.7,-994.1,-12.5,,,20985,0f7e519
+022_release_2_0_800,place,-67.6,-226.7,-12.2,,,20986,0f7e519
+022_release_2_0_800,cts,-23.2,-113.2,3.4,,,21829,0f7e519
+022_release_2_0_800,grt,-12.2,-146.5,9.7,0,,22154,0f7e519

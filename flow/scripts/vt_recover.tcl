@@ -113,6 +113,20 @@ report_state start $counts $start
 set db [ord::get_db]
 set excluded [dict create]
 set candidates {}
+
+# RECOVER_KEEP_LOOPS names the registers of single-cycle loops whose cells keep their flavour.
+# Release 2.0 names the PE accumulate loop, which has no stage to spare at 800 ps.
+set loop_cells [dict create]
+if {[env_var_exists_and_non_empty RECOVER_KEEP_LOOPS]} {
+  source $::env(FLOW_DIR)/scripts/loop_cells.tcl
+  set loops [loop_cells $::env(RECOVER_KEEP_LOOPS)]
+  dict for {group cells} $loops {
+    foreach name $cells {
+      dict set loop_cells $name 1
+    }
+  }
+  puts "recover: [thousands [dict size $loop_cells]] cells on [dict size $loops] loops ($::env(RECOVER_KEEP_LOOPS))"
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} [$master getName] -> base flavor]} continue
@@ -127,6 +141,10 @@ foreach inst [$block getInsts] {
   }
   if {[$inst isDoNotTouch]} {
     dict incr excluded "dont touch"
+    continue
+  }
+  if {[dict exists $loop_cells [$inst getName]]} {
+    dict incr excluded "on a kept loop"
     continue
   }
   set clocked 0
