@@ -540,7 +540,13 @@ cycles still binds.
 
 1. Placement. The resizer's buffers on nets that run round the notch are
    pulled back into the rows before legalization (run 020). This is a flow
-   change and is in the baseline.
+   change and is in the baseline. The global placer then tore PE
+   accumulate loops between their operand copies and their drain lane when
+   the netlist changed by about a hundred cells (-247.6 ps, run 022), and
+   its timing weights had no effect on them. Each PE with its operand
+   copies is placed as one cluster first, and a second global placement
+   of every cell without the clusters starts from there; the same netlist
+   then placed at +13.4 ps.
 2. PE accumulate loop. The loop's worst path has 47 ps of buffering on
    ``product_live`` and 22 levels of adder and saturation, as the flat
    mapping left them. Each PE is mapped on its own in synthesis, as the
@@ -582,12 +588,9 @@ cycles still binds.
    increment, between the incremented count and the new frame's count,
    which is the same function (a frame counted in the cycle of a clearing
    write is kept), so the decode and the carry chain run side by side.
-   The frame flag still runs across the block into the increment (-67.6
-   ps placed). Taking the increment by one from the counter's own register,
-   with the flag selecting it, removed that class, but the netlist then
-   placed with three PE accumulate loops torn between their operands and
-   their drain lane (-247.6 ps, run 022), so it is not kept; the tree stage
-   closes the counter's path (-23.2 ps for the block after the tree).
+   The frame flag still ran across the block into the increment (-67.6
+   ps placed), so each counter now takes its increment by one from its own
+   register and the flag selects it, at the last multiplexer.
 7. Drain register. No change. Its class (-44.0 ps) is traded against the
    requantizer's first stage by the useful skew on the drain registers.
 

@@ -24,7 +24,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place eco-place place-gp legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff signoff-1.2 release-signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean port-skew-report
+.PHONY: synth floorplan place eco-place place-gp place-gp-steps legalize-gp place-report cts cts-closure cts-report route route-first signoff-csid grt grt-report eco eco-route eco-route-run eco-route-resume eco-swap final finish gds views signoff signoff-1.2 release-signoff early check-floorplan check-floorplan-fails bumps vt-mix vt-mix-fails flow-clean port-skew-report
 
 # The flops are swapped to scan flops before the SDC is first read, because OpenSTA drops the
 # exceptions of every instance that is destroyed and created again.
@@ -55,7 +55,8 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/csid/$(ECO_FROM)
 
 ifeq ($(ECO_FROM),)
 place: floorplan
-	$(ORFS) do-place
+	$(MAKE) place-gp-steps
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(MAKE) place-report
 else
 place:
@@ -73,10 +74,18 @@ eco-place:
 
 # the flow through global placement alone, with the scan chains stitched (CI)
 # one ORFS call a step, since under make -j the steps of one call would run at once
+# With PLACE_LOOP_CLUSTERS set (release 2.0), global placement moves each cluster of loop cells as one
+# object, and a second global placement without the clusters starts from where the first left them.
+PLACE_LOOP_CLUSTERS ?=
 place-gp: floorplan
+	$(MAKE) place-gp-steps
+
+place-gp-steps:
 	$(ORFS) do-3_1_place_gp_skip_io
 	$(ORFS) do-3_2_place_iop
 	$(ORFS) do-3_3_place_gp
+	if [ -n "$(PLACE_LOOP_CLUSTERS)" ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_refine.tcl RUN_LOG_NAME_STEM=3_3_place_refine; fi
 
 legalize-gp:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/legalize_gp.tcl RUN_LOG_NAME_STEM=3_8_legalize_gp
@@ -273,7 +282,8 @@ lp-%: lp-rtl
 # 1250_recovered, in the 1.125 GHz grade's outline, pins and grid. Any target of this file runs on it
 # as 1250-TARGET, for example make 1250-place. Each PE and each requantizer lane is mapped on its own,
 # and the resizer's buffers that land outside the rows are pulled back before legalization
-# (runs/020_placement_swing.rst). The recovery leaves the PE accumulate loop in its flavour. The
+# (runs/020_placement_swing.rst). Each PE with its operand copies is placed as a cluster first
+# (runs/022_torn_loop.rst). The recovery leaves the PE accumulate loop in its flavour. The
 # outline is the 1.125 GHz grade's, so the floorplan check reports the netlist's utilization in it
 # without judging it against the 54% that sized that outline.
 GRADE_SRC = build/1250
@@ -282,6 +292,8 @@ GRADE_PATCH = grade/speed_1250.patch
 GRADE_PERIOD_NS = 0.8
 GRADE_ARGS = FLOW_VARIANT=1250 CORE_PERIOD=800 DESIGN_JSON=$(GRADE_JSON) SYNTH_KEEP_UNITS='*csid_pe?csid* *csid_requant_lane?csid*' \
 	PRE_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl POST_RESIZE_TCL=$(CURDIR)/flow/scripts/rows_pull.tcl \
+	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/scripts/loop_clusters.tcl PLACE_LOOP_CLUSTERS='*.u_pe.* *.u_operand.*' \
+	PLACE_CLUSTER_GROUP='^(.*\.g_pe\[[0-9]+\])\.' \
 	ECO_LATE_LEAF_HOIST=1 SWAP_PORT_TARGET=25 SWAP_PORT_CORNERS="slow fast" FLOORPLAN_ARGS="--start-utilization 0" \
 	SIGNOFF_CONFIG=signoff/csid_1250.toml RECOVER_VARIANT=1250_recovered RECOVER_CONFIG=signoff/csid_1250_recovered.toml \
 	SIGNOFF_NAME=csid_1250 RECOVER_KEEP_LOOPS='*.u_pe.sum* *.u_pe.carry*'

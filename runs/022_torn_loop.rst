@@ -1,5 +1,5 @@
-022 A torn accumulate loop, and release 2.0 through global route
-==================================================================
+022 A torn accumulate loop, and placement clusters
+==================================================
 
 Placement trials of release 2.0 at 800 ps on 8 threads, each in a variant
 or work folder of its own, with the flow of commit 0f7e519, and the tree,
@@ -63,6 +63,15 @@ spreads them round it:
   ps from the operand copies (24 endpoints), which the loop clusters do
   not hold, and TNS -0.99 ns.
 
+A third trial clustered each whole PE with its operand copies (every cell
+between the registers of ``u_pe`` and ``u_operand`` of one PE, 22,147
+cells in 24 clusters), then refined without clusters as before. It placed
+with no failing endpoint::
+
+    placed: setup WNS 13.4 ps, TNS 0.0 ps at the slow corner
+    placed: hold WNS -12.7 ps at the fast corner
+    placed: class u_engine.u_softmax.g_lane[*].u_lane.remainder[*], 20 endpoints under 40 ps, worst 13.4 ps from u_engine.u_softmax.divide_first
+
 ================================================ ========= ========== ======= ==========
 Netlist and placement                            WNS ps    TNS ns     hold ps area um2
 ================================================ ========= ========== ======= ==========
@@ -71,17 +80,22 @@ counters' flag change                            -247.6    -8.38      -12.2   21
 the same, net weight at most 5                   -247.6    -8.38      -12.2   21,032
 the same, loop clusters                          -94.8     -26.60     -12.2   21,022
 the same, loop clusters, then refined            -83.7     -0.99      -12.5   20,985
+the same, PE clusters, then refined              +13.4     0.00       -12.7   21,016
 ================================================ ========= ========== ======= ==========
 
-The counters' change is not kept, and release 2.0 goes on with run 020's
-netlist; the clusters stay out of the flow until a trial that also holds
-the PE's product and operand copies settles them.
+Release 2.0 keeps the counters' change, and its flow places each PE with
+its operand copies as a cluster first and then refines
+(``PLACE_LOOP_CLUSTERS`` in ``flow/flow.mk``, ``flow/scripts/place_refine.tcl``).
+The refinement's timing-driven repair took 29 minutes on 3 shared cores.
+Not yet run: the clusters on run 020's netlist, which would show whether
+they also take out the swing between netlists.
 
-Tree, closure and global route
-------------------------------
+Tree, closure and global route of run 020's netlist
+---------------------------------------------------
 
-Run 020's netlist went on through the tree, the closure stage and global
-routing with the flow as committed (work folder of its own)::
+Before the PE clusters were tried, run 020's netlist went on through the
+tree, the closure stage and global routing with the flow of commit 0f7e519
+(work folder of its own)::
 
     cts: setup WNS -23.2 ps, TNS -113.2 ps at the slow corner
     cts: hold WNS 3.4 ps, TNS 0.0 ps at the fast corner
@@ -105,4 +119,6 @@ tree and closure                 -23.2     -0.11      +3.4              21,829
 global route                     -12.2     -0.15      +9.7    0         22,154
 ================================ ========= ========== ======= ========= ==========
 
-Not run here: the sign-off command on any of these databases.
+Its detailed route's first pass ended, and the ECO was stopped in its
+timing repair to free the cores for the clustered flow. Not run here: the
+sign-off command on any of these databases.
