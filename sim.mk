@@ -77,9 +77,10 @@ ci-function:
 
 # CI takes the flow through global placement, where the scan chains are stitched. The early sign-off
 # run reads that database; the floorplan check needs legal rows, so it reads the same placement
-# legalized without the flow's repair, beside the early run.
+# legalized without the flow's repair, beside the early run. Release 2.0's second global placement,
+# which undoes the PE clusters, is left out, since it would double the branch's time.
 ci-layout:
-	$(MAKE) 1250-place-gp
+	$(MAKE) 1250-place-gp PLACE_REFINE=0
 	$(MAKE) -j2 1250-ci-early 1250-ci-floorplan
 
 ci-early:

@@ -76,7 +76,9 @@ eco-place:
 # one ORFS call a step, since under make -j the steps of one call would run at once
 # With PLACE_LOOP_CLUSTERS set (release 2.0), global placement moves each cluster of loop cells as one
 # object, and a second global placement without the clusters starts from where the first left them.
+# PLACE_REFINE=0 leaves the second one out (CI, where it would double the layout branch).
 PLACE_LOOP_CLUSTERS ?=
+PLACE_REFINE ?= 1
 place-gp: floorplan
 	$(MAKE) place-gp-steps
 
@@ -84,7 +86,7 @@ place-gp-steps:
 	$(ORFS) do-3_1_place_gp_skip_io
 	$(ORFS) do-3_2_place_iop
 	$(ORFS) do-3_3_place_gp
-	if [ -n "$(PLACE_LOOP_CLUSTERS)" ]; then \
+	if [ -n "$(PLACE_LOOP_CLUSTERS)" ] && [ "$(PLACE_REFINE)" != 0 ]; then \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_refine.tcl RUN_LOG_NAME_STEM=3_3_place_refine; fi
 
 legalize-gp:
