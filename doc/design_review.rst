@@ -304,7 +304,10 @@ the integration notes.
        800 ps through the tree
      - release 1.3's fresh netlist -135.1 ps against release 1.2's -79.9
        ps, from -385.8 against -80.5; the rest of the gap is listed in
-       run 020
+       run 020. At 800 ps a change of about a hundred cells then tore
+       three PE accumulate loops (-247.6 ps); with each PE placed as a
+       cluster first the same netlist placed at +13.4 ps (run 022), on
+       that one netlist only
    * - T2
      - At the same cycles a report's energy barely moves with the clock,
        so a goal 10% over release 1.3's 2,294.0 nJ gave back 78% of what

@@ -224,6 +224,23 @@ and in run 018's sign-off of ``csid_lp_recovered`` the command set the third
 one aside, since all it changes is what the operand registers hold while
 their column is idle; the first two survive there too.
 
+On release 2.0's RTL the draw also takes the write enable of the third
+lane's shift of the drain scales in the layer writer (the shift of
+``drain_scales[2]`` from ``drain_scales[3]`` on column-scale drains), and
+inverts it. It survives, and no case can show it while the array has three
+columns: a tile's third column takes its scale from the second lane at the
+first drain, before the third lane first shifts, and the next tile's copy
+loads every lane again. In all eleven runs every first drain follows its
+copy by one cycle and the three drains are consecutive (4,256 column-scale
+tiles), and a copy of the writer with the mutant beside the original never
+gave a real column another scale. Yosys's induction proved the same on the
+writer alone, with the drain flags and the RTL's assertions on the tile
+spacing and the record queue assumed, and found a difference for the
+second lane, or at four columns. That harness is not kept in the
+repository. Mutant 97 of the sign-off command's draw for
+``signoff/csid_1250.toml`` is this one, and the other two survivors there
+are the softmax reciprocal gate's reset term and the link reset hold.
+
 The testbench is locked, so a better test can only be another entry of the
 ``bench`` list in ``design.json``. Twenty such runs were tried by hand with
 each of the three mutants switched on, on the mutant build of the sign-off

@@ -86,9 +86,49 @@ the same, PE clusters, then refined              +13.4     0.00       -12.7   21
 Release 2.0 keeps the counters' change, and its flow places each PE with
 its operand copies as a cluster first and then refines
 (``PLACE_LOOP_CLUSTERS`` in ``flow/flow.mk``, ``flow/scripts/place_refine.tcl``).
-The refinement's timing-driven repair took 29 minutes on 3 shared cores.
+``make 1250-place`` from the synthesis on gave the same placement, +13.4
+ps and TNS 0.0 ps (``runs/022_placed_800.png``). The refinement's
+timing-driven repair took 29 minutes on 3 shared cores, and its placer read
+a worst slack of +18.0 ps at its first reweighting point, against -1.2 ns
+in the unclustered placement.
 Not yet run: the clusters on run 020's netlist, which would show whether
 they also take out the swing between netlists.
+
+Tree, closure and global route of the clustered placement
+---------------------------------------------------------
+
+The clustered placement went on with ``make 1250-stage-4_1_cts``,
+``make 1250-cts-closure`` and ``make 1250-grt``::
+
+    cts: setup WNS -47.8 ps, TNS -122.4 ps at the slow corner
+    cts: hold WNS -6.8 ps, TNS -26.8 ps at the fast corner
+    cts: clk at slow, 16555 registers, insertion 462.6 to 557.8 ps, mean 509.2 ps, skew 95.2 ps
+    cts: clk at slow, 227 port registers, 487.8 to 532.2 ps, at most 23.0 ps from the mean
+    cts: clk at fast, 227 port registers, 294.4 to 330.2 ps, at most 23.2 ps from the mean
+    cts: other, 3 failing endpoints, worst -47.8 ps from wld_valid to _135519_/ENA
+
+The tree is narrower than the unclustered one's (95.2 against 129.1 ps of
+skew at SS), and the port registers stand within 23.2 ps of the mean. The
+worst path runs from the weight-load port's ``wld_valid``, with its 440 ps
+outside budget, through one AND gate into the enable of the model loader's
+skid clock gate, whose clock pin sits at the top of its subtree, ahead of
+the register mean from which the port budget counts (249 ps ahead in the
+closure stage's first report, where the path read -82.3 ps). Global routing ended with no overflow, and its repair left this one
+endpoint at -32.4 ps, with hold at +10.0 ps. The same class read -12.9 ps
+after the tree on run 020's netlist. The release 1.3 power change put that
+gate on the port; a register ahead of it, or a later clock for it, is the
+next change to weigh::
+
+    closure: global route, setup WNS -41.0 ps, TNS -41.0 ps at the slow corner
+    closure: global route, hold WNS 9.5 ps, TNS 0.0 ps at the fast corner
+
+================================ ========= ========== ======= ========= ==========
+Stage, clustered placement       WNS ps    TNS ns     hold ps overflow  area um2
+================================ ========= ========== ======= ========= ==========
+placed                           +13.4     0.00       -12.7             21,016
+tree and closure                 -47.8     -0.12      -6.8              21,836
+global route                     -41.0     -0.04      +9.5    0         22,200
+================================ ========= ========== ======= ========= ==========
 
 Tree, closure and global route of run 020's netlist
 ---------------------------------------------------

@@ -104,3 +104,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 022_release_2_0_800,cts,-23.2,-113.2,3.4,,,21829,0f7e519
 022_release_2_0_800,grt,-12.2,-146.5,9.7,0,,22154,0f7e519
 022_flag_select_pe_clusters_refined_800,place,13.4,0.0,-12.7,,,21016,0f7e519
+022_release_2_0_clusters_800,place,13.4,0.0,-12.7,,,21016,040797e
+022_release_2_0_clusters_800,cts,-47.8,-122.4,-6.8,,,21836,040797e
+022_release_2_0_clusters_800,grt,-41.0,-41.0,9.5,0,,22200,040797e
