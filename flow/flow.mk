@@ -48,8 +48,9 @@ floorplan: synth
 	$(ORFS) do-floorplan
 
 # A variant made as an ECO (ECO_FROM names the variant that it starts from) takes that variant's
-# placed database through flow/scripts/eco_power.tcl, as the plan's RTL freeze asks of a change to the
-# function; its own synthesis, of its patched RTL, is the sign-off's reference netlist.
+# placed database through flow/scripts/eco_power.tcl and eco_report_order.tcl, as the plan's RTL freeze
+# asks of a change to the function; its own synthesis, of its patched RTL, is the sign-off's reference
+# netlist.
 ECO_FROM ?=
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/csid/$(ECO_FROM)
 
@@ -70,6 +71,8 @@ eco-place:
 	mkdir -p $(RESULTS)
 	ECO_INPUT=$(abspath $(ECO_RESULTS))/3_place.odb ECO_OUTPUT=$(abspath $(RESULTS))/3_place.odb \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_power.tcl RUN_LOG_NAME_STEM=3_9_eco_power
+	ECO_INPUT=$(abspath $(RESULTS))/3_place.odb ECO_OUTPUT=$(abspath $(RESULTS))/3_place.odb \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report_order.tcl RUN_LOG_NAME_STEM=3_9_eco_report_order
 	cp $(ECO_RESULTS)/3_place.sdc $(ECO_RESULTS)/scan_chains.txt $(RESULTS)/
 
 # the flow through global placement alone, with the scan chains stitched (CI)
@@ -257,9 +260,9 @@ signoff-csid:
 stage-%:
 	$(ORFS) do-$*
 
-# Release 1.3, the low-power variant: the released RTL with eco/lp_power.patch applied to a copy in
-# build/lp/rtl, built as flow variant lp and recovered as lp_recovered, each with a sign-off
-# configuration of its own, so that release 1.2 stays buildable beside it. Any target of this file
+# Release 1.3, the low-power variant: the released RTL with eco/lp_power.patch and eco/report_order.patch
+# applied to a copy in build/lp/rtl, built as flow variant lp and recovered as lp_recovered, each with a
+# sign-off configuration of its own, so that release 1.2 stays buildable beside it. Any target of this file
 # runs on the variant as lp-TARGET, for example make lp-place or make lp-signoff.
 LP_SRC = build/lp
 LP_JSON = $(LP_SRC)/design.json
@@ -272,6 +275,7 @@ lp-rtl:
 	mkdir -p $(LP_SRC)/patched $(LP_SRC)/rtl
 	cp -r rtl $(LP_SRC)/patched/rtl
 	patch -p1 -s -d $(LP_SRC)/patched < eco/lp_power.patch
+	patch -p1 -s -d $(LP_SRC)/patched < eco/report_order.patch
 	rsync -rc --delete $(LP_SRC)/patched/rtl/ $(LP_SRC)/rtl/
 	$(PYTHON) scripts/variant_json.py design.json $(LP_SRC) > $(LP_JSON).new
 	if cmp -s $(LP_JSON).new $(LP_JSON); then rm $(LP_JSON).new; else mv $(LP_JSON).new $(LP_JSON); fi

@@ -332,6 +332,7 @@ module csid_tb;
   bit eig_waiting = 0;
   logic [64:0] eig_waiting_beat = '0;
   bit wld_waiting = 0;
+  bit wld_valid_before = 0;
 
   // report driver
   always @(negedge clk) begin
@@ -488,6 +489,8 @@ module csid_tb;
         fail($sformatf("report header accepted while the model frame begun at cycle %0d is open", model_header_cycle));
       if (wld_waiting && wld_valid && wld_ready && wld_beat_in_frame == 0)
         fail("report header accepted in the same cycle as a waiting model header; the model goes first");
+      if (wld_valid_before)
+        fail("report header accepted although wld_valid was high in the cycle before; the model goes first");
       if (decode_disabled)
         fail("report header accepted while decode enable is clear");
       for (int i = 1; i < answers.size(); i++)
@@ -620,6 +623,7 @@ module csid_tb;
     eig_waiting = rst_n && eig_valid && !eig_ready;
     eig_waiting_beat = {eig_last, eig_data};
     wld_waiting = rst_n && wld_valid && !wld_ready;
+    wld_valid_before = rst_n && wld_valid;
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
       finish_run();
@@ -1171,6 +1175,20 @@ module csid_tb;
     queue_report(REFERENCE, 2);
     wait_answers(report_limit(1) + 5000);
     wld_gap_percent = 0;
+
+    // at an idle point, wld_valid rises one cycle before rpt_valid: the model goes first, so report 3
+    // meets the mixed model's group
+    wait_clk(40);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    queue_model(MIXED);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    queue_report_status(REFERENCE, 3, WRONG_GROUP);
+    wait_answers(report_limit(1));
+    wait_models_sent();
+    if (models_taken != 4)
+      fail($sformatf("%0d model frames taken, expected 4", models_taken));
   endtask
 
   task automatic test_mixed();
