@@ -11,7 +11,8 @@ Ports
 -----
 
 All streams are valid/ready. A beat moves on a rising edge of ``clk`` at which
-both valid and ready are high. Data and last are only meaningful with valid.
+both valid and ready are high. A source that raises valid holds it, with data
+and last, until the beat moves. Data and last are only meaningful with valid.
 
 ============== ===== ===== ========== ==================================================
 Port           Dir   Width Clock      Function
@@ -172,9 +173,12 @@ high     [56]         destination tensor mode
 high     [57]         destination tensor phase
 ======== ============ =================================================================
 
-A softmax layer reads its scores through the row tensor fields and writes
-its probabilities through the destination tensor fields, with M queries and N
-keys. It ignores K, Cin, the weight base and the column tensor fields. The
+A product ignores the tensor fields of an operand taken from the weight
+banks, the weight base when both operands are activations, and Cin unless the
+layer is a conv1d. A softmax layer reads its scores through the row tensor
+fields and writes its probabilities through the destination tensor fields,
+with M queries and N keys. It ignores K, Cin, the weight base, the column
+tensor fields and bits [7:2] of the low word. The
 arithmetic and the placement of tensors in the activation banks are given in
 the plan, section Layers. The last layer must produce the 16 by 52 int16
 matrix H in a single-bank destination tensor.
@@ -185,22 +189,25 @@ Behaviour
 Model and report order
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A report is accepted when its header beat is transferred. An accepted report
+A report is accepted when its header beat is transferred. A report computes
+from the transfer of its header until its answer waits. An accepted report
 is always decoded with the model that was valid at its acceptance. The rules
 below apply when the block is idle, which means that no accepted report is
 still computing and no model frame is open.
 
 #. While a model frame is open, no report header is accepted.
 #. While a report is computing, no model beat is accepted.
-#. At an idle point with ``wld_valid`` high, the model frame goes first, even
-   when ``rpt_valid`` is also high. A waiting model therefore waits for one
+#. At an idle point with ``wld_valid`` high in the cycle before, the model
+   frame goes first, even when ``rpt_valid`` is also high. A waiting model therefore waits for one
    report at most.
 #. A new report header is accepted at an idle point only while decode enable
    is set, no answer waits, and ``wld_valid`` was low in the cycle before.
    An answer waits from the end of its report until its header transfers on
    ``eig_``.
 
-A report whose header is accepted is consumed to its ``rpt_last`` in any case.
+At an idle point, a waiting model header or report header is accepted within
+4 ``clk`` cycles. A report whose header is accepted is consumed to its
+``rpt_last`` in any case.
 A model frame may load while the eigenvector frame of the previous report is
 still leaving, because the output does not read the model.
 
@@ -208,13 +215,15 @@ Output order
 ~~~~~~~~~~~~
 
 Answers leave in report order. At most one answer waits behind a frame that
-is leaving, and no report header is accepted while one waits.
+is leaving, and no report header is accepted while one waits or in the cycle
+in which its header transfers.
 
 Configuration ring
 ------------------
 
-The ring passes a frame from instance to instance. Every instance forwards
-every byte exactly 16 ``ring_clk`` cycles after it arrived, with valid. A frame
+The ring passes a frame from instance to instance. A byte sampled at a
+``ring_clk`` edge is on ``ring_out_valid`` and ``ring_out_data`` for the 16th
+edge after it. A frame
 is eight bytes, and frames are separated by at least one cycle with
 ``ring_in_valid`` low.
 
@@ -261,7 +270,8 @@ Address Name      Access Content                                                
 ======= ========= ====== ======================================================= ========
 0x00    IDENT     R      0x43534944                                              constant
 0x01    CONTROL   RW     bit 0: decode enable                                    0x1
-0x02    STATUS    R      bit 0: model valid, [15:8]: loaded group, bit 16: busy  0x0
+0x02    STATUS    R      bit 0: model valid, [15:8]: group of the last valid     0x0
+                         model, bit 16: busy
 0x03    REPORTS   RW     ok answers sent; a write clears it                      0x0
 0x04    ERRORS    RW     error answers sent; a write clears it                   0x0
 ======= ========= ====== ======================================================= ========
