@@ -120,9 +120,14 @@ them set to those values. ``rst_n`` and ``ring_rst_n`` are asynchronous and
 have no budget outside. Inside, each is bounded at 889 ps from its pin to the
 registers that it reaches.
 
-``eig_ready`` is the only input that reaches logic beyond a capture register.
-It drives the load enable of the 66 output registers directly, and its budget
-binds. The eigenvector outputs are driven straight from registers.
+Three inputs reach logic beyond a capture register. ``eig_ready`` drives
+the load enable of the 66 output registers directly, and its budget binds.
+``rpt_valid`` and ``wld_valid``, each with its port's ready register, open
+the clock gate of that port's skid register. ``wld_valid`` also closes
+the report port: through an inverter and an OA21 it reaches the next state of
+the ``rpt_ready`` register, so a model offered in one cycle keeps the report
+port closed in the next. The eigenvector outputs are driven straight from
+registers.
 
 Sign-off holds each register on a port path within 44.45 ps (5% of the
 period) of the mean clock arrival at each corner. A budget counted from the

@@ -469,6 +469,15 @@ cells on release 1.2's placed database, and the resynthesized patched RTL
 serves the sign-off's equivalence checks. The patched RTL synthesized and
 placed afresh came out far slower (run 018).
 
+The report order change, ``eco/report_order.patch``, is applied after the
+power patch and is made the same way. The report port's ready register
+closes between frames for a model offered on ``wld_valid`` in the current
+cycle as well as in the cycle before, so that the model goes first (Interface
+of csid, Model and report order). ``flow/scripts/eco_report_order.tcl``
+builds it as an inverter and an OA21 ahead of that register, on the database
+that ``eco_power.tcl`` wrote. Both patches are in the RTL of release 1.3 and
+of release 2.0.
+
 Speed grade 1.25 GHz
 --------------------
 

@@ -57,9 +57,10 @@ Checks made in every run
 * A beat that waits for ``eig_ready`` keeps ``eig_valid`` high and its data
   and last unchanged.
 * No report header is accepted while a model frame is open, while decode
-  enable is clear, or while an error answer waits behind a frame that is
-  leaving. When a model and a report both wait at an idle point, the report
-  header is never taken together with the model header.
+  enable is clear, while an error answer waits behind a frame that is
+  leaving, or when ``wld_valid`` was high in the cycle before. When a model
+  and a report both wait at an idle point, the report header is never taken
+  together with the model header.
 * From the acceptance of a report that will be answered ok until its answer
   header appears, no model beat and no report header is accepted. The last
   16 cycles before the header are exempt, because the header may follow the
@@ -125,7 +126,9 @@ order        A model offered while a report computes waits, and the report is
              answered with the old model. A report offered together with that
              model at the idle point is decoded after the load, with the new
              group (status 0x02). A report offered during a slow load waits
-             and is answered ok.
+             and is answered ok. At a later idle point a model is offered one
+             cycle ahead of a report, so the model goes first and the report
+             is answered against the new group (status 0x02).
 mixed        The mixed case under random ``eig_ready`` at 30%, with the wrong
              group and framing errors answered in report order behind the
              frames that are leaving.
