@@ -183,11 +183,13 @@ Second set of cases
        wrong-group error.
      - serious
      - A report is accepted when its header transfers. At an idle point with
-       ``wld_valid`` high no header is accepted, so the model waits for one
-       report at most, and every accepted report is decoded with the model
-       valid at its acceptance.
-     - ``test=order``
-     - pass
+       ``wld_valid`` high in the cycle before no header is accepted, so the
+       model waits for one report at most, and every accepted report is
+       decoded with the model valid at its acceptance.
+     - ``test=order``, and the check on ``wld_valid`` before every report
+       header in every run
+     - pass on the RTL of releases 1.3 and 2.0; release 1.2's RTL, without
+       ``eco/report_order.patch``, fails the order run
    * - S2
      - A network with one conv layer leaves its int16 result in pair 0,
        where the next report's latent goes. With ``eig_ready`` low early in

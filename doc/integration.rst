@@ -5,17 +5,20 @@ The baseband holds four instances of ``csid``, one for each carrier. Each
 instance is a flat ASAP7 hard block with eight fakeram_256x64 SRAMs, timed at
 889 ps at SS (0.63 V, 100 C) with hold also checked at FF. The database to be
 handed off is release 1.3, the leakage-recovered database of flow variant
-``lp``, which ``make signoff`` built from a clean checkout in run 019 and the
-sign-off command passes (``SIGNOFF PASS csid_lp_recovered``), as it passes
-that variant's final database (``SIGNOFF PASS csid_lp``). It draws
-43.81 mW and 2,294.0 nJ on the workload at TT, against 67.15 mW
-and 3,515.9 nJ for release 1.2, with the same pins, outline, bumps and port
-budgets. 17.57 mW of the saving are the SRAMs' clock-pin energy in the
-fakeram model, an estimate (runs/018_power_eco.rst). Release 1.2, the
-recovered database of run 016, stays buildable with ``make signoff-1.2``.
-The measured figures on this page come from run 019 unless another run is
-named. The ports, frames, registers and reset behaviour are specified in
-Interface of csid.
+``lp``, with the report order change (``eco/report_order.patch``). That
+database has not yet been built to sign-off. The measured figures on this
+page come from run 019 unless another run is named: ``make signoff`` built
+release 1.3 without the report order change from a clean checkout there, and
+the sign-off command passed both its final database (``SIGNOFF PASS
+csid_lp``) and its recovered one (``SIGNOFF PASS csid_lp_recovered``). The
+change adds two cells ahead of one register and leaves the pins, outline,
+bumps and port budgets as they are. That database draws 43.81 mW and 2,294.0
+nJ on the workload at TT, against 67.15 mW and 3,515.9 nJ for release 1.2.
+17.57 mW of the saving are the SRAMs' clock-pin energy in the fakeram model,
+an estimate (runs/018_power_eco.rst). Release 1.2, the recovered database of
+run 016, stays buildable with ``make signoff-1.2``, and its RTL does not
+have the report order change. The ports, frames, registers and reset
+behaviour are specified in Interface of csid.
 
 Outline and pins
 ----------------
@@ -424,7 +427,10 @@ It reached ``csid_lp``'s verdict in 3 hours 47 minutes, with both detailed
 routes on 12 threads (25 and 88 minutes, peak 38.8 GB), and ended after 4
 hours 27 minutes with ``SIGNOFF PASS`` for ``csid_lp`` and
 ``csid_lp_recovered`` and every check of the project passing
-(``runs/019_clean_checkout_1_3.rst``).
+(``runs/019_clean_checkout_1_3.rst``). Run 023 started ``make signoff``
+with the report order change from a clean checkout of commit 301eb2b and
+had not reached the sign-off runs when its record was written
+(``runs/023_report_order.rst``).
 
 Measured results
 ----------------
