@@ -107,3 +107,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 022_release_2_0_clusters_800,place,13.4,0.0,-12.7,,,21016,040797e
 022_release_2_0_clusters_800,cts,-47.8,-122.4,-6.8,,,21836,040797e
 022_release_2_0_clusters_800,grt,-41.0,-41.0,9.5,0,,22200,040797e
+023_clean_checkout,place,-78.8,-3159.7,-12.5,,,20667,301eb2b
+023_clean_checkout,cts,0.1,0.0,9.1,,,,301eb2b
+023_clean_checkout,grt,-4.2,-17.6,2.9,0,,21839,301eb2b
+023_clean_checkout,eco_routed,0.8,0.0,-0.9,,,,301eb2b

@@ -1,0 +1,137 @@
+023 Report order change, release 1.3 from a clean checkout
+===========================================================
+
+Cause
+-----
+
+The locked testbench's ``order`` run offers a model at an idle point one
+cycle ahead of a report. On release 1.3's RTL as signed off in run 019 the
+report header transferred at the next edge, and report 3 of the reference
+case was answered 0x00 with the old model where Interface of csid, Model and
+report order, rule 4, makes the model go first (0x02, since the mixed
+model has another group). ``signoff run signoff/csid.toml --only
+lock,design,bench`` on release 1.2's RTL, which has the same logic::
+
+    FAIL  bench        14 of 15 items passed, 47 s
+            fail run/test=order: BENCH FAIL: 20 errors in test=order, after: ERROR test=order cycle 19529: report header accepted although wld_valid was high in the cycle before; the model goes first
+
+The report port's ready register took the waiting model from
+``model_request``, the capture register of ``wld_valid``, so its next state
+for edge E+1 came from ``wld_valid`` at edge E-1, one cycle too old.
+
+Fix
+---
+
+``eco/report_order.patch`` gives ``csid_report_in`` the model request as
+``model_request | wld_valid``. Its only use there is the between-frames
+opening of the ready register, whose next state becomes the old one ANDed
+with ``port_in_frame_next | ~wld_valid``. ``flow/scripts/eco_report_order.tcl``
+builds exactly that on the database of ``eco_power.tcl``, from the D nets of
+the ready and in-frame registers, which carry the synchronous reset::
+
+    eco_report_order: 2 cells added, u_report_in.u_skid.in_ready$_SDFF_PP0_ loads eco_u_report_in_ready_next_y
+
+On the patched RTL the bench passed 15 of 15 at 7,412 cycles a report
+(``signoff/csid_lp.toml``), and 15 of 15 at 7,413 on release 2.0's RTL in
+CI's function group.
+
+Clean-checkout run
+------------------
+
+``make signoff`` started on a fresh clone of commit 301eb2b with ``build/``
+empty at 17:40:42 UTC, with ``FLOW_CPUS=7-14`` for the stages on eight
+threads and the committed 12 threads on cores 0 to 11 for the routes, the
+thread counts of run 019. This machine (15 cores of a 2.0 GHz Xeon) took two
+to three times run 019's wall time for each stage, three times for the
+first route, so the level would take about ten hours end to end. Once the
+ECO stage had written its database, the run was stopped as the ECO's route
+began, and the rest of ``lp-release-signoff`` went on in the same clone
+from that database (``make lp-eco-route``, then ``lp-finish``,
+``lp-views``, ``lp-signoff-csid`` with ``lp-recover-build``, and
+``lp-signoff-recovered-run``) with ``ROUTE_SNAPSHOTS=1``, so that the
+router writes its database after each pass and a stopped route can resume
+from the newest (``make lp-eco-route-resume``). Snapshots change what is
+written, not what is routed.
+
+===================================== =========== =========== ===========================================
+Stage                                 wall time   run 019     figures
+===================================== =========== =========== ===========================================
+release 1.2's synthesis, scan swap    10.0 min    4.8 min
+and SDC checks
+floorplan                             4.8 min     2.4 min
+release 1.2's placement and report    24.0 min    14.4 min    setup -78.8 ps placed
+patched RTL's synthesis, SDC checks   11.3 min    5.9 min
+ECO placement (18 cells) and report   2.2 min     0.8 min
+tree                                  25.6 min    15.0 min    port registers up to 46.6 ps from the mean
+                                                              at SS, as run 018
+closure stage and tree report         12.5 min    9.0 min     setup +0.1 ps, hold +9.1 ps, as run 019
+global route and its repair           25.6 min    13.7 min    setup -4.2 ps (TNS -17.6 ps), hold +2.9
+                                                              ps; no overflow (run 019: -3.2, -23.3,
+                                                              +6.4)
+first route (one pass, 12 threads)    77.8 min    25.4 min
+ECO on the first route's wires        8.0 min     4.1 min     routed: setup +0.1 ps, hold -19.2 ps; port
+                                                              registers -18.7 to +19.5 ps; repaired, the
+                                                              changed nets unextracted: setup +0.8 ps,
+                                                              hold -0.9 ps (run 019: +10.8, +10.0)
+ECO route (12 threads)                stopped     87.8 min    pass 1: 32,766 violations in 76 min
+                                      in pass 2               (run 019: 32,612); pass 2 at 20% after
+                                                              30 min
+===================================== =========== =========== ===========================================
+
+From the global route on, the two added cells make the run differ from run
+019. The ECO's own reading after repair, +0.8 ps of setup and -0.9 ps of
+hold with the changed nets unextracted, leaves more to the swap stage than
+run 019's did.
+
+The new path, read in a session of its own (``report_checks`` from
+``wld_valid``, whose input delay of 489 ps counts from the register nearest
+the mean), at the tree stage with placement parasitics (``4_cts.odb``) and
+on the first route with its extracted SPEF (``5_3_fillcell.odb``, before
+the ECO):
+
+================================================ ======== ======== ======== ========
+Path, slack in ps                                tree, SS tree, FF route,   route,
+                                                                   SS       FF
+================================================ ======== ======== ======== ========
+``wld_valid`` to the ``rpt_ready`` register,     +137.0   +229.8   +178.9   +258.6
+setup
+the same, hold                                   +44.4    +23.3    +9.4     +1.5
+``wld_valid`` to ``model_request``, setup        +153.4   +239.9   +195.8   +269.6
+================================================ ======== ======== ======== ========
+
+On the first route the ``rpt_ready`` register's clock arrives 48.9 ps after
+the reference register's at FF, which leaves the new path's hold at +1.5 ps
+ahead of the ECO's hold repair and the swap stage's 5 ps target.
+
+Release 2.0
+-----------
+
+Release 2.0's RTL takes the change through release 1.3's RTL (``make
+grade-rtl``), and there synthesis maps it with the rest of the ready
+register's logic. On the legalized global placement of CI's layout branch
+at 800 ps (commit 3f48acd, no repair, ideal clocks), the path from
+``wld_valid`` through an OR4, an AO21, an AO221 and an inverter to the
+``rpt_ready`` register has +56.5 ps of setup slack at SS and +179.5 ps at
+FF within its 440 ps budget, and hold +169.3 ps at SS and +86.1 ps at FF.
+
+What is open
+------------
+
+The run was stopped in the ECO route's second pass, with the machine's
+time at an end, so neither sign-off run has been made on release 1.3 with
+the report order change (``signoff/pending``, ``release-1.3-signoff``).
+The snapshot of the first pass (``5_5_snapshots/drt_iter0.odb``) is the
+newest. ``make lp-eco-route-resume`` starts the router again from it with
+its wires kept, which is not the same as an uninterrupted route, since the
+router then begins its passes anew; it has been tried on a small example
+design only. ``lp-finish``, ``lp-views``, ``lp-signoff-csid`` with
+``lp-recover-build``, and ``lp-signoff-recovered-run`` follow. Started
+afresh on this machine, ``make signoff`` would need about ten hours.
+
+The ECO's repair leaves -0.9 ps of hold at FF with the changed nets
+unextracted, and the new path had +1.5 ps of hold at FF on the first
+route, both for the swap stage's 5 ps target.
+
+The locked bench was run on release 1.3's patched RTL by hand
+(``signoff run signoff/csid_lp.toml --only lock,design,bench``); CI's
+function group runs on release 2.0's RTL.
