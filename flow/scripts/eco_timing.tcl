@@ -7,10 +7,14 @@ read_tree_constraints
 
 define_process_corner -ext_model_index 0 X
 
+# read_spef without -corner annotates the slow corner alone, and the fast corner's hold repair
+# then works on estimated parasitics: the one extraction is read for each corner
 proc extract_routed {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
 }
 
 extract_routed 5_4_eco_routed
