@@ -144,7 +144,8 @@ eco-route:
 eco-route-run:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 
-# a route stopped with ROUTE_SNAPSHOTS=1 set goes on from the newest pass that the router wrote
+# a route stopped with ROUTE_SNAPSHOTS=1 set goes on from the newest pass that the router wrote;
+# on csid the router then found pins without access points (flow/scripts/eco_route.tcl)
 eco-route-resume:
 	ECO_ROUTE_RESUME=1 ROUTE_SNAPSHOTS=1 $(MAKE) eco-route
 

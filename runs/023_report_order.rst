@@ -114,23 +114,57 @@ at 800 ps (commit 3f48acd, no repair, ideal clocks), the path from
 ``rpt_ready`` register has +56.5 ps of setup slack at SS and +179.5 ps at
 FF within its 440 ps budget, and hold +169.3 ps at SS and +86.1 ps at FF.
 
+Continuation at commit 29491da
+------------------------------
+
+On the next day, in the same clone, ``make lp-eco-route-resume`` loaded
+the snapshot with its wires and reported DRT-1231 in its first pass, on
+the SI pins of two scan flops in ``u_config`` that the ECO had not
+touched::
+
+    [ERROR DRT-1231] Pin u_config.g_codebook\[1\].value\[40\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_config.g_scale\[250\].value\[18\]$_DFF_P_/SI does not have access point
+
+It was stopped there, so a stopped ECO route of ``csid`` is run again
+from its start.
+
+The ECO stage read its extraction with ``read_spef`` and no ``-corner``,
+which annotates one corner only. Read that way in a session of its own on
+the first route (``5_3_fillcell.odb`` with ``5_4_eco_routed.spef``), the
+``wld_valid`` net carried 3.5 fF of wire at FF against the extraction's
+4.06 fF, and the worst hold at FF read -14.8 ps against -13.3 ps with the
+SPEF read for each corner; the slow corner read the same both ways. The
+ECO's hold repair at FF had therefore worked on estimated parasitics.
+Commit 29491da reads the extraction for each corner. The ECO stage is the
+first that this changes, and 29491da changes no file of the stages before
+it, so the ECO stage and all after it ran again in the same clone at
+29491da from 00:56:31 UTC (``make lp-eco``, then ``lp-finish``,
+``lp-views``, ``lp-signoff-csid`` with ``lp-recover-build``, and
+``lp-signoff-recovered-run``), on the clean checkout's databases up to the
+first route.
+
+===================================== =========== ===========================================
+Stage at 29491da                      wall time   figures
+===================================== =========== ===========================================
+ECO on the first route's wires        9.7 min     routed: setup +0.1 ps, hold -18.1 ps (TNS
+                                                  -29.8 ps) at FF, against -19.2 ps (TNS -46.8
+                                                  ps) read as before; port registers -18.7
+                                                  to +19.5 ps; repaired, the changed nets
+                                                  unextracted: setup +0.8 ps, hold +1.7 ps;
+                                                  873 cells changed and the wires of 1,333
+                                                  nets removed (at 301eb2b: hold -0.9 ps,
+                                                  1,555 cells, 2,316 nets)
+===================================== =========== ===========================================
+
 What is open
 ------------
 
-The run was stopped in the ECO route's second pass, with the machine's
-time at an end, so neither sign-off run has been made on release 1.3 with
-the report order change (``signoff/pending``, ``release-1.3-signoff``).
-The snapshot of the first pass (``5_5_snapshots/drt_iter0.odb``) is the
-newest. ``make lp-eco-route-resume`` starts the router again from it with
-its wires kept, which is not the same as an uninterrupted route, since the
-router then begins its passes anew; it has been tried on a small example
-design only. ``lp-finish``, ``lp-views``, ``lp-signoff-csid`` with
-``lp-recover-build``, and ``lp-signoff-recovered-run`` follow. Started
-afresh on this machine, ``make signoff`` would need about ten hours.
+Neither sign-off run has yet been made on release 1.3 with the report
+order change (``signoff/pending``, ``release-1.3-signoff``). The ECO route
+at 29491da and the stages after it are in progress.
 
-The ECO's repair leaves -0.9 ps of hold at FF with the changed nets
-unextracted, and the new path had +1.5 ps of hold at FF on the first
-route, both for the swap stage's 5 ps target.
+The new path had +1.5 ps of hold at FF on the first route, for the ECO's
+repair and the swap stage's 5 ps target.
 
 The locked bench was run on release 1.3's patched RTL by hand
 (``signoff run signoff/csid_lp.toml --only lock,design,bench``); CI's

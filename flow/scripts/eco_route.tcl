@@ -1,7 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # With ROUTE_SNAPSHOTS = 1 the router writes the database after each of its passes into
 # 5_5_snapshots, so that a stopped route leaves one; ECO_ROUTE_RESUME = 1 starts from the newest
-# of them with its wires kept. Tried on a small example design only, not yet on csid.
+# of them with its wires kept. That resumed a small example design of the flow's own to zero
+# violations, but on csid (run 023) the router reported DRT-1231 (an SI pin of two scan flops
+# without an access point) in its first pass from the snapshot, so a stopped route of csid is
+# run again from 5_4_eco_edit.odb.
 set snapshot_dir [file join $::env(RESULTS_DIR) 5_5_snapshots]
 proc newest_snapshot {dir} {
   set best ""
