@@ -427,10 +427,10 @@ It reached ``csid_lp``'s verdict in 3 hours 47 minutes, with both detailed
 routes on 12 threads (25 and 88 minutes, peak 38.8 GB), and ended after 4
 hours 27 minutes with ``SIGNOFF PASS`` for ``csid_lp`` and
 ``csid_lp_recovered`` and every check of the project passing
-(``runs/019_clean_checkout_1_3.rst``). Run 023 started ``make signoff``
-with the report order change from a clean checkout of commit 301eb2b and
-had not reached the sign-off runs when its record was written
-(``runs/023_report_order.rst``).
+(``runs/019_clean_checkout_1_3.rst``). Run 023 runs ``make signoff``
+with the report order change, from a clean checkout of commit 301eb2b up
+to the first route and at commit 29491da from the ECO stage on, and has
+not reached the sign-off runs (``runs/023_report_order.rst``).
 
 Measured results
 ----------------

@@ -154,17 +154,32 @@ ECO on the first route's wires        9.7 min     routed: setup +0.1 ps, hold -1
                                                   873 cells changed and the wires of 1,333
                                                   nets removed (at 301eb2b: hold -0.9 ps,
                                                   1,555 cells, 2,316 nets)
+ECO route (12 threads)                4 h 52 min  violations 33,210, 3,705, 2,282, 45, 5, 5
+                                                  and 0 (run 019: 32,612, 3,675, 2,085, 37,
+                                                  5, 5, 0); no antenna violation; peak 39.6
+                                                  GB
+extraction and swap stage             5.4 min     setup from -65.3 ps (TNS -179.3 ps) to
+                                                  +13.0 ps, the misses on the model loader's
+                                                  port registers; hold at FF from +4.0 to
+                                                  +6.2 ps, at SS +16.3 ps; six port
+                                                  registers from up to +39.7 to at most +24.3
+                                                  ps after the mean; 24 swaps
 ===================================== =========== ===========================================
+
+The swap stage's reading on its own extraction, as the sign-off command
+reads it later, is what the targets of 10 ps of setup and 5 ps of hold
+apply to; both are met there. The stages after it (``lp-finish``,
+``lp-views``, the sign-off runs and the recovery) had not ended when this
+record was written.
 
 What is open
 ------------
 
 Neither sign-off run has yet been made on release 1.3 with the report
-order change (``signoff/pending``, ``release-1.3-signoff``). The ECO route
-at 29491da and the stages after it are in progress.
-
-The new path had +1.5 ps of hold at FF on the first route, for the ECO's
-repair and the swap stage's 5 ps target.
+order change (``signoff/pending``, ``release-1.3-signoff``). The routed
+and swapped database of 29491da (``5_route.odb``) is built; the final
+stage, the views, ``lp-signoff-csid`` with ``lp-recover-build`` and
+``lp-signoff-recovered-run`` are to follow on it.
 
 The locked bench was run on release 1.3's patched RTL by hand
 (``signoff run signoff/csid_lp.toml --only lock,design,bench``); CI's

@@ -112,3 +112,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 023_clean_checkout,grt,-4.2,-17.6,2.9,0,,21839,301eb2b
 023_clean_checkout,eco_routed,0.8,0.0,-0.9,,,,301eb2b
 023_clean_checkout,eco_routed,0.8,0.0,1.7,,,,29491da
+023_clean_checkout,swap,13.0,0.0,6.2,0,0,,29491da
