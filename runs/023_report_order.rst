@@ -168,18 +168,28 @@ extraction and swap stage             5.4 min     setup from -65.3 ps (TNS -179.
 
 The swap stage's reading on its own extraction, as the sign-off command
 reads it later, is what the targets of 10 ps of setup and 5 ps of hold
-apply to; both are met there. The stages after it (``lp-finish``,
-``lp-views``, the sign-off runs and the recovery) had not ended when this
-record was written.
+apply to; both are met there. The final stage and its GDS followed
+in 13 minutes; the views, the sign-off runs and the recovery had not ended
+when this record was written.
+
+Picture
+-------
+
+The final stage's GDS at 29491da (``scripts/gds_picture.py`` on
+``6_final.gds``, layers M1 to M5), before the sign-off runs:
+
+.. image:: 023_routed.png
+   :width: 480
+   :alt: routed layout of release 1.3 with the report order change, M1 to M5, run 023
 
 What is open
 ------------
 
 Neither sign-off run has yet been made on release 1.3 with the report
 order change (``signoff/pending``, ``release-1.3-signoff``). The routed
-and swapped database of 29491da (``5_route.odb``) is built; the final
-stage, the views, ``lp-signoff-csid`` with ``lp-recover-build`` and
-``lp-signoff-recovered-run`` are to follow on it.
+and swapped database of 29491da (``5_route.odb``) and the final stage's
+GDS are built; the views, ``lp-signoff-csid`` with ``lp-recover-build``
+and ``lp-signoff-recovered-run`` are to follow on them.
 
 The locked bench was run on release 1.3's patched RTL by hand
 (``signoff run signoff/csid_lp.toml --only lock,design,bench``); CI's
