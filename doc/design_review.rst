@@ -188,8 +188,9 @@ Second set of cases
        decoded with the model valid at its acceptance.
      - ``test=order``, and the check on ``wld_valid`` before every report
        header in every run
-     - pass on the RTL of releases 1.3 and 2.0; release 1.2's RTL, without
-       ``eco/report_order.patch``, fails the order run
+     - pass on the RTL of releases 1.3 and 2.0, and in the bench check of
+       both sign-off runs of release 1.3 in run 023; release 1.2's RTL,
+       without ``eco/report_order.patch``, fails the order run
    * - S2
      - A network with one conv layer leaves its int16 result in pair 0,
        where the next report's latent goes. With ``eig_ready`` low early in

@@ -5,20 +5,23 @@ The baseband holds four instances of ``csid``, one for each carrier. Each
 instance is a flat ASAP7 hard block with eight fakeram_256x64 SRAMs, timed at
 889 ps at SS (0.63 V, 100 C) with hold also checked at FF. The database to be
 handed off is release 1.3, the leakage-recovered database of flow variant
-``lp``, with the report order change (``eco/report_order.patch``). That
-database has not yet been built to sign-off. The measured figures on this
-page come from run 019 unless another run is named: ``make signoff`` built
-release 1.3 without the report order change from a clean checkout there, and
-the sign-off command passed both its final database (``SIGNOFF PASS
-csid_lp``) and its recovered one (``SIGNOFF PASS csid_lp_recovered``). The
-change adds two cells ahead of one register and leaves the pins, outline,
-bumps and port budgets as they are. That database draws 43.81 mW and 2,294.0
-nJ on the workload at TT, against 67.15 mW and 3,515.9 nJ for release 1.2.
-17.57 mW of the saving are the SRAMs' clock-pin energy in the fakeram model,
-an estimate (runs/018_power_eco.rst). Release 1.2, the recovered database of
-run 016, stays buildable with ``make signoff-1.2``, and its RTL does not
-have the report order change. The ports, frames, registers and reset
-behaviour are specified in Interface of csid.
+``lp``, with the report order change (``eco/report_order.patch``). The
+measured figures on this page come from run 023 unless another run is
+named: ``make signoff``'s targets built it from a clean checkout there (of
+commit 301eb2b up to the first route, and at commit 29491da from the ECO
+stage on), and the sign-off command passed both its final database
+(``SIGNOFF PASS csid_lp``) and its recovered one (``SIGNOFF PASS
+csid_lp_recovered``). The change adds two cells ahead of one register and
+leaves the pins, outline, bumps and port budgets as they are. The recovered
+database draws 43.79 mW and 2,293.1 nJ on the workload at TT, against
+67.15 mW and 3,515.9 nJ for release 1.2. 17.57 mW of the saving are the
+SRAMs' clock-pin energy in the fakeram model, an estimate
+(runs/018_power_eco.rst). Run 019 built release 1.3 without the report
+order change, whose RTL fails the locked testbench's order run. Release
+1.2, the recovered database of run 016, stays buildable with ``make
+signoff-1.2``, and its RTL does not have the report order change. The
+ports, frames, registers and reset behaviour are specified in Interface of
+csid.
 
 Outline and pins
 ----------------
@@ -234,42 +237,43 @@ checks this against its frozen table. The specification requires at least
 unit, and the total power at TT and SS, before and after recovery, from the
 workload activity of the bench (``test=workload``). For release 1.3 it
 writes ``build/flow/reports/asap7/csid/lp_recovered/leakage/leakage.rst``.
-On run 019 the recovery took 34,176 of 113,433 cells to RVT, and the
-standard cells' leakage at TT fell from 240.4 to 209.1 uW, as in run 018.
+On run 023 the recovery took 34,405 of 113,164 cells to RVT, and the
+standard cells' leakage at TT fell from 240.4 to 208.7 uW (run 019, without
+the report order change: 34,176 of 113,433 cells, 240.4 to 209.1 uW).
 The SRAMs' leakage comes from their typical view alone and is an estimate.
 
 ================= ======= ======= ======= ======= ======== ========
 Flavor            Cells   Share   Cells   Share   TT uW    TT uW
                   before  before  after   after   before   after
 ================= ======= ======= ======= ======= ======== ========
-SLVT              8,978   7.9%    8,404   7.4%    97.7     92.4
-LVT               103,466 91.2%   69,864  61.6%   142.6    113.5
-RVT               989     0.9%    35,165  31.0%   0.0      3.1
+SLVT              8,972   7.9%    8,386   7.4%    97.7     92.3
+LVT               103,516 91.5%   69,697  61.6%   142.7    113.3
+RVT               676     0.6%    35,081  31.0%   0.0      3.1
 SRAM (8)                                          1,031.2  1,031.2
-total             113,433         113,433         1,271.6  1,240.3
+total             113,164         113,164         1,271.6  1,239.9
 ================= ======= ======= ======= ======= ======== ========
 
 ==================== ====== ========== ========= ======== ========
 Unit                 Cells  RVT before RVT after TT uW    TT uW
                                                  before   after
 ==================== ====== ========== ========= ======== ========
-u_engine.u_requant   27,628 0.3%       10.7%     69.8     66.9
-u_config             26,529 0.5%       50.1%     40.8     30.7
-u_engine.u_array     20,245 0.6%       30.8%     37.0     30.6
-u_engine.u_softmax   13,427 0.5%       23.1%     33.9     30.8
-clock tree           3,863  1.3%       1.3%      26.5     26.5
-u_formatter          4,691  1.3%       49.3%     7.5      5.6
-u_engine.u_writer    2,217  1.2%       43.3%     3.6      2.6
-u_engine.u_router    2,870  0.5%       12.5%     3.0      2.8
-u_ring               1,481  0.8%       66.2%     2.7      1.5
-u_engine.u_sequencer 1,346  1.6%       56.9%     2.5      1.4
-u_report_in          1,165  3.3%       64.3%     2.0      1.3
-SRAM banks, others   7,971                       1,042.6  1,039.8
+u_engine.u_requant   27,626 0.2%       10.7%     69.7     66.8
+u_config             26,449 0.2%       50.3%     40.8     30.6
+u_engine.u_array     20,218 0.5%       30.9%     36.9     30.5
+u_engine.u_softmax   13,393 0.1%       23.0%     33.9     30.8
+clock tree           3,861  1.3%       1.3%      26.5     26.5
+u_formatter          4,691  1.0%       49.3%     7.6      5.5
+u_engine.u_writer    2,206  0.8%       44.7%     3.6      2.6
+u_engine.u_router    2,867  0.3%       12.5%     3.1      2.9
+u_ring               1,479  0.7%       66.2%     2.7      1.5
+u_engine.u_sequencer 1,341  1.0%       56.2%     2.6      1.5
+u_report_in          1,154  2.3%       64.4%     2.0      1.3
+SRAM banks, others   7,879                       1,042.5  1,039.6
 ==================== ====== ========== ========= ======== ========
 
 Total power from the same activity, the SRAMs by their Liberty view alone
-and without the specification's 1.6 mW a macro, was 31.18 mW before and
-30.94 mW after at TT, and 28.69 and 28.15 mW at SS. Release 1.2's tables
+and without the specification's 1.6 mW a macro, was 31.16 mW before and
+30.92 mW after at TT, and 28.68 and 28.13 mW at SS. Release 1.2's tables
 are in ``runs/016_clean_checkout_pass.rst``.
 
 Scan test
@@ -427,49 +431,54 @@ It reached ``csid_lp``'s verdict in 3 hours 47 minutes, with both detailed
 routes on 12 threads (25 and 88 minutes, peak 38.8 GB), and ended after 4
 hours 27 minutes with ``SIGNOFF PASS`` for ``csid_lp`` and
 ``csid_lp_recovered`` and every check of the project passing
-(``runs/019_clean_checkout_1_3.rst``). Run 023 runs ``make signoff``
-with the report order change, from a clean checkout of commit 301eb2b up
-to the first route and at commit 29491da from the ECO stage on, and has
-not reached the sign-off runs (``runs/023_report_order.rst``).
+(``runs/019_clean_checkout_1_3.rst``). Run 023 ran ``make signoff``'s
+targets with the report order change in one clone, from a clean checkout
+of commit 301eb2b up to the first route and at commit 29491da from the ECO
+stage on, and ended with ``SIGNOFF PASS`` for ``csid_lp`` and
+``csid_lp_recovered`` and every check of the project passing, the scan
+shift on both databases among them (``runs/023_report_order.rst``). On
+that machine the ECO's route took 4 hours 52 minutes on 12 threads (peak
+39.6 GB) and each sign-off run about an hour.
 
 Measured results
 ----------------
 
 The SRAM Liberty view is typical only, and the timing of the SRAM paths and
 the power are estimates. The IR drop takes each SRAM at 1.6 mW, as the
-specification sets. The figures are from the sign-off runs of run 019
+specification sets. The figures are from the sign-off runs of run 023
 (``signoff run signoff/csid_lp.toml`` and ``signoff run
-signoff/csid_lp_recovered.toml`` within ``make signoff``, both ``SIGNOFF
-PASS``); release 1.2's are in ``runs/016_clean_checkout_pass.rst``.
+signoff/csid_lp_recovered.toml``, both ``SIGNOFF PASS``), release 1.3 with
+the report order change at commit 29491da; release 1.3's without that
+change are in ``runs/019_clean_checkout_1_3.rst`` and release 1.2's in
+``runs/016_clean_checkout_pass.rst``.
 
 =================================== ========================= ================ ================
 Figure                              Limit                     ``csid_lp``      Release 1.3,
                                                                                recovered
 =================================== ========================= ================ ================
-setup slack, routed, SS, func       0 or more                 +10.1 ps         +10.2 ps
-setup slack, routed, SS, shift      0 or more                 +278.5 ps        +246.7 ps
-hold slack, routed, FF              0 or more                 +5.7 ps          +7.9 ps
-hold slack, routed, SS              0 or more                 +17.0 ps         +17.1 ps
-port register skew, SS / FF         44.45 ps                  24.0 / 26.3 ps   24.0 / 26.3 ps
-mean ``clk`` arrival at the                                   416.5 ps         416.5 ps
+setup slack, routed, SS, func       0 or more                 +13.0 ps         +12.9 ps
+setup slack, routed, SS, shift      0 or more                 +262.0 ps        +241.0 ps
+hold slack, routed, FF              0 or more                 +5.5 ps          +5.5 ps
+hold slack, routed, SS              0 or more                 +16.3 ps         +19.1 ps
+port register skew, SS / FF         44.45 ps                  24.4 / 25.1 ps   24.4 / 25.1 ps
+mean ``clk`` arrival at the                                   417.7 ps         417.7 ps
 registers, SS
-clock-pin slew, TT                  60 ps                     43.1 ps          43.1 ps
+clock-pin slew, TT                  60 ps                     42.4 ps          42.4 ps
 router violations                   none                      0                0
 DRC                                 no rule beyond a stock    none             none
                                     block (111 of 551
                                     windows)
 LVS                                 clean                     clean            clean
-static IR drop, VSS / VDD           2%                        1.38% / 1.24%    1.37% / 1.24%
-power at TT, workload               10% under release 1.2's   44.05 mW         43.81 mW
+static IR drop, VSS / VDD           2%                        1.38% / 1.25%    1.37% / 1.25%
+power at TT, workload               10% under release 1.2's   44.04 mW         43.79 mW
                                     67.15 mW (60.431)
-workload energy at TT               10% under release 1.2's   2,306.6 nJ       2,294.0 nJ
+workload energy at TT               10% under release 1.2's   2,305.8 nJ       2,293.1 nJ
                                     3,515.9 nJ (3,164.349)
-leakage at TT, standard cells                                 240.4 uW         209.1 uW
-cells, without taps, fill and                                 113,433          113,433
+leakage at TT, standard cells                                 240.4 uW         208.7 uW
+cells, without taps, fill and                                 113,164          113,164
 decap
 SLVT share                          35% at most               7.9%             7.4%
-RVT share                           30% at least after        0.9%             31.0%
+RVT share                           30% at least after        0.6%             31.0%
                                     recovery
-scan shift simulation               passes                    2,288 bits       2,288 bits (by
-                                                                               hand)
+scan shift simulation               passes                    2,288 bits       2,288 bits
 =================================== ========================= ================ ================

@@ -166,17 +166,137 @@ extraction and swap stage             5.4 min     setup from -65.3 ps (TNS -179.
                                                   ps after the mean; 24 swaps
 ===================================== =========== ===========================================
 
-The swap stage's reading on its own extraction, as the sign-off command
-reads it later, is what the targets of 10 ps of setup and 5 ps of hold
-apply to; both are met there. The final stage and its GDS followed
-in 13 minutes; the views, the sign-off runs and the recovery had not ended
-when this record was written.
+The swap stage's reading on its own extraction is what its targets of 10
+ps of setup and 5 ps of hold apply to; both are met there.
+
+===================================== =========== ===========================================
+Stage at 29491da, continued           wall time   figures
+===================================== =========== ===========================================
+finishing stage, GDS                  13 min
+views                                 8.5 min     each corner's Liberty view in a session of
+                                                  its own
+``csid_lp`` sign-off and own checks   65 min      SIGNOFF PASS at 55.0 min
+recovered copy (beside the sign-off)  42.5 min    34,405 cells to RVT in 1,010 s, then its
+                                                  finishing stage, GDS and views
+recovered sign-off, scan shift, Vt    66.5 min    SIGNOFF PASS at 47.2 min
+mix and leakage report
+===================================== =========== ===========================================
+
+The views were written by 06:24:43 UTC, and the process that was to run
+the rest stopped with them. The two sign-off runs, the recovery and the
+project's own checks were started again from 07:23:33 UTC on the same
+clone and its databases, with the targets that ``make signoff`` runs
+(``make -j2 lp-signoff-csid lp-recover-build``, then ``make
+lp-signoff-recovered-run``).
+
+Verdicts
+--------
+
+``csid_lp``, the final database (``signoff/csid_lp.toml``), at 08:18:32
+UTC::
+
+    SIGNOFF PASS csid_lp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and the recovered database, release 1.3 to hand off
+(``signoff/csid_lp_recovered.toml``, with the power goals), at 09:15:22
+UTC::
+
+    SIGNOFF PASS csid_lp_recovered: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+    pass power_mw: 43.793 (at most 60.431)
+    pass workload_energy_nj: 2293.1 (at most 3164.3)
+    pass bench_report_cycles: 7412 (at most 7412)
+
+As in run 019 the clone has no locked files beside it, so ``lock`` had
+nothing to compare there; ``signoff lock`` passes in the working tree.
+
+The project's own checks passed: on ``csid_lp``'s final database the scan
+shift through all nine chains (``SCAN PASS 2288 bits checked``) and its
+bad-chain case (caught); the four-state reset simulation of the patched RTL
+(``XCHECK PASS``) and its bad case (``XCHECK FAIL 63``, caught); the
+floorplan check on the ECO's placed database (``check_floorplan: 0
+failures``) and its bad case (8 failures); the Vt mix of the final database
+(SLVT 7.9%, RVT 0.6% of 113,164 cells) and of the recovered one (SLVT 7.4%,
+RVT 31.0%, at least 30%), and the bad cases of both bounds. ``make
+signoff`` now also shifts the recovered database: ``SCAN PASS 2288 bits
+checked``.
+
+Both runs wrote ``runs/signoff.csv``; the committed file's rows for
+``csid_lp`` and ``csid_lp_recovered`` are the clone's.
+
+Figures
+-------
+
+From the two sign-off reports (``report.json``), against run 019, release
+1.3 without the report order change (commit 76caf5a):
+
+============================== ================== ================== ==================
+Figure                         ``csid_lp``        release 1.3,       run 019,
+                                                  ``lp_recovered``   ``lp_recovered``
+============================== ================== ================== ==================
+power at TT, workload          44.04 mW           43.79 mW (-34.8%)  43.81 mW
+workload energy                2,305.8 nJ         2,293.1 nJ         2,294.0 nJ
+                                                  (-34.8%)
+  SRAMs (Liberty + allowance)  20.52 mW           20.52 mW           20.52 mW
+  clock network                8.98 mW            8.98 mW            8.98 mW
+  sequential                   5.24 mW            5.24 mW            5.25 mW
+  combinational                9.29 mW            9.05 mW            9.07 mW
+  leakage                      1.27 mW            1.24 mW            1.24 mW
+report cycles                  7,412              7,412              7,412
+setup at SS, func              +13.0 ps           +12.9 ps           +10.2 ps
+hold at FF / SS                +5.5 / +16.3 ps    +5.5 / +19.1 ps    +7.9 / +17.1 ps
+setup at SS, shift             +262.0 ps          +241.0 ps          +246.7 ps
+port registers from the mean,  24.4 / 25.1 ps     24.4 / 25.1 ps     24.0 / 26.3 ps
+SS / FF
+mean ``clk`` arrival, SS / FF  417.7 / 252.5 ps   417.7 / 252.5 ps   416.5 / 251.9 ps
+clock-pin slew at TT           42.4 ps            42.4 ps            43.1 ps
+worst slew at SS               309.1 of 320 ps    311.0 of 320 ps    314.1 of 320 ps
+IR drop, VSS / VDD             1.38% / 1.25%      1.37% / 1.25%      1.37% / 1.24%
+routing, DRC, LVS              0, clean, clean    0, clean, clean    0, clean, clean
+line and branch coverage       99.3%, 97.6%       99.3%, 97.6%       99.3%, 97.6%
+mutants                        30 of 30,          30 of 30,          30 of 30,
+                               18 of 20           18 of 20           18 of 20
+patched RTL's synthesis        102,984 cells      102,984 cells      102,244 cells
+cells                          113,164,           113,164,           113,433,
+                               RVT 0.6%,          RVT 31.0%,         RVT 31.0%,
+                               SLVT 7.9%          SLVT 7.4%          SLVT 7.4%
+standard-cell leakage at TT    240.4 uW           208.7 uW           209.1 uW
+============================== ================== ================== ==================
+
+The power and energy saving against release 1.2's recovered database of
+run 016 (67.15 mW, 3,515.9 nJ) is 34.8%, as in run 019. Of the 23.36 mW
+saved, 17.57 mW are the SRAMs' clock-pin energy in the fakeram model's
+typical view, an estimate, as that record says. ``make leakage-report``
+read the standard cells' leakage at TT as 240.4 uW before the recovery and
+208.7 uW after it (97.7 to 92.3 uW SLVT, 142.7 to 113.3 uW LVT, 0 to 3.1
+uW RVT), 1,271.6 to 1,239.9 uW with the SRAMs' typical view.
+
+Hold at FF in the flow and in sign-off
+--------------------------------------
+
+The worst hold at FF in both sign-off runs is the input path from
+``wld_last`` to the model loader's skid register
+``u_model_loader.u_skid.out_data[64]``: +5.5 ps. The swap stage read the
+worst hold at FF as +6.2 ps, and the recovery +6.1 ps, with the same SDC.
+The sign-off's own extraction equals ``6_final.spef`` but for its date
+line. Read again on ``6_final.odb`` with that SPEF in a session of its own
+with both corners loaded, as the swap stage reads, the path has +6.1 ps:
+its arrival is the sign-off's plus 0.7 ps and its required time the same,
+since the input delay counts from a different reference register.
+``at_mean_arrival`` of the sign-off command's SDC procedures takes the
+register nearest the mean at every corner of the session. With SS and FF loaded it took
+``u_config.g_scale[78].value[20]`` (234.0 ps at FF); sign-off's session
+of FF alone took ``u_formatter.buffer_high[2][26]`` (233.4 ps). So the
+flow's two-corner reading of an input path's hold can differ from
+sign-off's by the spread of the registers near the mean, here 0.6 ps
+optimistic; the swap stage's 5 ps hold target covered it on this database.
 
 Picture
 -------
 
 The final stage's GDS at 29491da (``scripts/gds_picture.py`` on
-``6_final.gds``, layers M1 to M5), before the sign-off runs:
+``6_final.gds`` of ``csid_lp``, layers M1 to M5); the recovery swaps cells
+within their footprints, so the recovered database's wires are the same:
 
 .. image:: 023_routed.png
    :width: 480
@@ -185,12 +305,13 @@ The final stage's GDS at 29491da (``scripts/gds_picture.py`` on
 What is open
 ------------
 
-Neither sign-off run has yet been made on release 1.3 with the report
-order change (``signoff/pending``, ``release-1.3-signoff``). The routed
-and swapped database of 29491da (``5_route.odb``) and the final stage's
-GDS are built; the views, ``lp-signoff-csid`` with ``lp-recover-build``
-and ``lp-signoff-recovered-run`` are to follow on them.
-
-The locked bench was run on release 1.3's patched RTL by hand
-(``signoff run signoff/csid_lp.toml --only lock,design,bench``); CI's
-function group runs on release 2.0's RTL.
+- Setup (+12.9 ps) and hold (+5.5 ps at FF) rest on the swap stage, as in
+  run 019; the ECO's own hold repair left +1.7 ps with the changed nets
+  unextracted.
+- The flow's hold reading of input paths differs from sign-off's by the
+  choice of the reference register (above).
+- The run's stages ran over two days in one clone, from a clean checkout
+  of 301eb2b up to the first route and at 29491da from the ECO stage on;
+  ``make signoff`` has not run from start to end on one commit since run
+  019. On this machine it would take about eleven hours.
+- The SRAM share of the power saving rests on the fakeram model's power.

@@ -113,3 +113,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 023_clean_checkout,eco_routed,0.8,0.0,-0.9,,,,301eb2b
 023_clean_checkout,eco_routed,0.8,0.0,1.7,,,,29491da
 023_clean_checkout,swap,13.0,0.0,6.2,0,0,,29491da
+023_csid_lp,signoff,13.0,0.0,5.5,0,0,16119,29491da
+023_lp_recovered,signoff,12.9,0.0,5.5,0,0,16119,29491da
