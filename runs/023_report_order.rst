@@ -271,6 +271,32 @@ read the standard cells' leakage at TT as 240.4 uW before the recovery and
 208.7 uW after it (97.7 to 92.3 uW SLVT, 142.7 to 113.3 uW LVT, 0 to 3.1
 uW RVT), 1,271.6 to 1,239.9 uW with the SRAMs' typical view.
 
+Worst paths
+-----------
+
+The slack items of ``csid_lp_recovered``'s sign-off in the functional mode
+(``report.json``), worst slack and path at each corner::
+
+    setup/func/SS        +12.9 ps  u_engine.u_requant.g_lane[0].u_lane.sum_shift[1] to .result[8]
+    output_setup/func/SS +164.1 ps u_model_loader.u_skid.in_ready to wld_ready
+    hold/func/SS         +19.1 ps  u_engine.u_sequencer.destination_word_offset[1] to record_pushed/SI
+    output_hold/func/SS  +88.7 ps  u_formatter.u_output.out_data[49] to eig_data[49]
+    setup/func/TT        +113.6 ps wld_valid to u_model_loader.u_skid.in_ready
+    hold/func/TT         +13.0 ps  wld_last to u_model_loader.u_skid.out_data[64]
+    setup/func/FF        +167.5 ps wld_valid to u_model_loader.u_skid.in_ready
+    hold/func/FF         +5.5 ps   wld_last to u_model_loader.u_skid.out_data[64]
+    output_hold/func/FF  +48.1 ps  u_formatter.u_output.out_data[49] to eig_data[49]
+
+Views
+-----
+
+``make lp-views`` and, for the recovered copy, ``make lp-recover-views``
+wrote each corner's Liberty view in a session of its own. On the recovered
+database's views the ring port's ``ring_out_valid`` clock-to-output, the
+first entry of its first delay table, reads 315.0 ps in ``csid_slow.lib``
+(0.63 V, 100 C) and 179.5 ps in ``csid_fast.lib`` (0.77 V, 0 C), so the
+fast view carries the fast corner's delays. The views are not read by the sign-off command.
+
 Hold at FF in the flow and in sign-off
 --------------------------------------
 
